@@ -411,3 +411,12 @@ Throughput
 One symbol per frame, one frame per eight cycles. The workload run of the
 testbench feeds a sample every four cycles and prints the mean spacing of
 ``llr_valid`` pulses as ``FIGURE cycles_per_symbol``, which must be 8.0.
+
+Integration
+-----------
+
+The two clock ports must rise together within 100 ps at the block's
+boundary, in both directions. The SDC adds this bound to the setup and hold
+uncertainty of every path between ``core_clk`` and ``axi_clk``, so the block
+closes for any skew inside it. Hold paths between the clocks cannot be
+repaired by slowing the clock, so the bound is a chip-level requirement.

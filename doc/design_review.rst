@@ -1,0 +1,161 @@
+Coimbra-RDFE design review
+==========================
+
+The plan was worked through with concrete cases before any RTL was written,
+and again later from the requirements alone. Each row gives the case that
+failed, how serious it was, the fix that the specification now carries, and
+the bench run or layout run that shows the fix. Bench runs are named by their
+``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One lane at eight fingers registers ``d(n)`` at about edge 16, the
+       edge at which symbol ``n+2``'s first read address is due, so a delay
+       update lands a symbol late or a whole sample off when ``mu`` wraps.
+     - serious
+     - Two lanes for every legal ``FINGERS``, each with its own update unit.
+       ``d(n)`` is registered at ``F + 13`` and the delay of slot ``s`` is
+       written at ``F + 7 + s`` of the next frame.
+     - ``qpsk_drift``, ``qam16_drift`` (a delay crosses a whole sample,
+       compared with the model); the schedule tables of the specification.
+   * - R2
+     - The pass for ``e(n)`` reaches a finger after symbol ``n+1``'s points
+       have replaced symbol ``n``'s, so the error is paired with the wrong
+       data.
+     - minor
+     - Each finger holds ``yO``, ``zO`` and ``q`` of its last symbol until
+       the pass has read them.
+     - ``workload`` (weights and delays bit-exact with the model).
+   * - R3
+     - Taps 1 and 2 updated early in the pass put ``e(n)`` into symbol
+       ``n+1``'s first-tap product.
+     - minor
+     - The pass writes taps 1 and 2 last, at ``F + 14``.
+     - ``workload`` and ``qam16_drift`` (``u`` and LLRs bit-exact).
+   * - R4
+     - A one-cycle core event falls between two ``axi_clk`` edges and is
+       lost, and a one-cycle AXI command is seen on two core edges.
+     - minor
+     - Sticky core events and AXI commands cross by four-phase handshakes of
+       levels.
+     - ``early_burst`` (overrun counted and cleared once), ``loads`` (each
+       load taken once).
+   * - R5
+     - An asynchronous ``axi_aresetn`` clears the register file at a random
+       time against ``clk`` while the core samples a start delay.
+     - serious
+     - Each reset is synchronized in its own domain, asserted and released
+       on that domain's edges, with both clocks running.
+     - ``core_reset``, ``axi_reset``; the four-state reset simulation.
+   * - R6
+     - Dropping an early sample makes every later frame open on an even
+       sample, so all fingers sit half a symbol off for good.
+     - serious
+     - Every sample is written and indexed. An early odd sample defers its
+       frame, and only a second waiting request drops a symbol and counts an
+       overrun.
+     - ``early_burst`` (alignment after an early sample and a burst,
+       ``OVERRUN_COUNT``).
+   * - R7
+     - After a core reset a finger with a long delay reads samples from
+       before the reset, or the macros' unwritten contents, and trains on
+       them.
+     - serious
+     - The samples-written count ``W`` gates readiness, so a finger combines
+       and updates only once its whole window is written since the reset.
+     - ``core_reset`` (a finger at about 400 samples joins late); the
+       four-state reset simulation.
+   * - R8
+     - Ready that follows the reset pin takes a write while the register
+       file is still held in reset.
+     - minor
+     - Ready and valid outputs are registers cleared by the synchronized
+       reset. The first handshake edge is E3 (interface, Reset timing).
+     - ``reset_edges`` (AW, W and AR on each of the first three edges after
+       each reset).
+   * - R9
+     - The macro's ``addr1[3:1]`` and ``addr1[7:4]`` lie on the side and write
+       edges, so a read address from the central band runs round the macro
+       and cannot meet the pins' 0.04 ns slew limit.
+     - minor
+     - Each macro's read address is registered in the channel on its port-1
+       side, and the pins are listed with the SDC's own limit.
+     - The placed-design check of channels and keep-outs; the sign-off
+       electrical check on the routed layout.
+   * - R10
+     - One update unit cannot serve ten fingers in an eight-cycle frame.
+     - minor
+     - One update unit a lane (with R1).
+     - The schedule table; the first synthesis count.
+   * - R11
+     - The late change costs 0.47 ns on core paths but 0.93 ns on
+       ``axi_clk`` paths, not one figure for both.
+     - minor
+     - Both margins are stated. AXI logic has a 25 ns period and large slack.
+     - The ECO revision's sign-off run.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a core reset with every finger at about 400 samples, no finger
+       combines for 200 symbols, but the DFE slices zero into a constant
+       decision, learns it, and the lock detector reports lock with no
+       signal.
+     - serious
+     - A symbol with no ready finger enters the history as zero, sends no
+       LLRs and updates no metric. Taps adapt only after ``DFE_HOLDOFF``
+       combined symbols. Start weights are loaded with the start delays.
+     - ``core_reset``.
+   * - S2
+     - The two clock ports enter on opposite edges through separate chip
+       branches. A port skew of 150 ps breaks hold on paths between the
+       clocks while block timing stays clean.
+     - serious
+     - The integration notes bound the skew between ``clk`` and
+       ``axi_aclk`` at the ports, and the SDC adds that bound to the
+       uncertainty of every path between the clocks, both ways.
+     - Sign-off timing in ``func`` at the fast corner.
+   * - S3
+     - A core reset clears finger state while the start-delay registers keep
+       their values, and a load written during the core reset is lost
+       because its command ends before the core sees it.
+     - serious
+     - Load requests stay pending in the AXI domain until the core takes
+       them, and every finger reloads from its registers after a core reset.
+     - ``loads`` (a load written during a core reset), ``core_reset``.
+   * - S4
+     - A delay update in flight writes the old delay plus a correction over
+       a start delay loaded one edge earlier.
+     - serious
+     - A load replaces the finger's update in its slot and marks the held
+       points unusable, so the next update comes from the first symbol read
+       at the new delay.
+     - ``loads`` (a load that lands in mid-pass).
+   * - S5
+     - With a gap between frames, an update pass started at ``d(n)`` gives
+       symbol ``n+1`` the delay from ``e(n)``.
+     - serious
+     - The pass of symbol ``n`` runs at fixed edges of frame ``n+1``, and the
+       decision history is indexed by symbol number.
+     - ``gaps`` (frames 12 and 16 cycles apart, irregular spacing).
