@@ -80,7 +80,8 @@ First handshake        E3 is the first edge at which an AW, W or AR transfer is 
 =====================  ===============================================================
 
 While the AXI reset is in force the ready and valid outputs and ``irq`` are
-0, so no transfer is accepted. While only the core reset is in force the
+0 from the second ``axi_aclk`` edge after ``axi_aresetn`` falls, so no
+transfer is accepted. While only the core reset is in force the
 slave runs, and the register file takes writes. Load requests written then
 stay pending until the core takes them after its reset.
 
@@ -92,9 +93,9 @@ outputs are registers.
 
 * Write. ``s_axi_awready`` and ``s_axi_wready`` are 1 when the slave is
   idle. AW and W are taken independently, each at the edge where its
-  valid and ready are both 1, and that ready then falls. At the first edge
-  at which both are held, the register is written and ``s_axi_bvalid``
-  rises. After the B handshake both readies rise again at the next edge.
+  valid and ready are both 1, and that ready then falls. At the edge after
+  the later of the two handshakes, the register is written and
+  ``s_axi_bvalid`` rises. After the B handshake both readies rise again at the next edge.
 * Read. ``s_axi_arready`` is 1 when idle. At the edge after the AR
   handshake ``s_axi_rdata`` and ``s_axi_rresp`` are registered and
   ``s_axi_rvalid`` rises. After the R handshake ``s_axi_arready`` rises at
@@ -154,14 +155,16 @@ handshake of levels, so that none is lost or taken twice.
   pending, in which case the write has no effect. The core takes a pending
   request in the finger's next update slot (see the specification,
   *Loads*), and raises its acknowledge. The slave clears the request at
-  the ``axi_aclk`` edge after it sees the acknowledge, and the core drops
-  its acknowledge when it sees the request low. ``DELAY[f]`` and
+  the first ``axi_aclk`` edge at which the acknowledge is high, and the core
+  drops its acknowledge at the first ``clk`` edge at which the request is
+  low. ``DELAY[f]`` and
   ``WEIGHT[f]`` are read by the core at the slot edge. They must not be
   written while the finger's load is pending, and a write then gives
   whichever value stands at that edge.
 * Event clear. Writing 1 to an ``IRQ_STATUS`` bit raises a clear request
-  for that event. The core clears the sticky event once per request, at
-  the first ``clk`` edge after it sees the request, unless the event
+  for that event, unless one is already pending, in which case the write
+  has no effect. The core clears the sticky event once per request, at
+  the first ``clk`` edge that samples the request high, unless the event
   happens again at that edge. It then acknowledges, and the request and
   acknowledge fall as for a load. A read whose data are registered two or
   more ``clk`` edges after the write's BVALID edge shows the cleared bit.

@@ -242,7 +242,9 @@ The symbol side then runs at fixed edges:
 ==========  ===========  ====================================================
 Edge        Unit         Step
 ==========  ===========  ====================================================
-1 to 8      DFE          feedback of taps 2 to 16 summed from history
+1 to 8      DFE          feedback of taps 2 to 16 summed from history,
+                         then ``b_1 d(n-1)``, since tap 1 and ``d(n-1)``
+                         are final by ``F + 6``
 12          combiner     last slot accumulated in both lanes
 13          DFE          ``u(n)`` and ``d(n)`` registered (one cycle after
                          the lane sums)
@@ -363,7 +365,8 @@ down to taps 1 and 2 at ``F_{n+1} + 14``. Taps 1 and 2 go last, so that
 
 Taps are updated only when ``e(n)`` is usable, the DFE is enabled and the
 hold-off has passed: the count of combined symbols since the last core
-reset (saturating at 65535) must be at least ``DFE_HOLDOFF``. While a
+reset up to and including symbol ``n`` (counted at ``F + 14``, saturating
+at 65535) must be at least ``DFE_HOLDOFF``. While a
 symbol is not combined, its decision enters the history as zero, so the
 DFE cannot train on its own decisions before any finger combines.
 
@@ -390,8 +393,10 @@ Lock detector
 
 The combined metric ``M`` (16 bits, unsigned, 65535 after a core reset)
 averages the decision error of each combined symbol at ``F + 15``:
-``M <- M + ((min(|eI| + |eQ|, 65535) - M) >> 4)``. The block is locked
-while ``M < LOCK_LEVEL``. Every change of the lock state sets the sticky
+``M <- M + ((min(|eI| + |eQ|, 65535) - M) >> 4)``. The lock state is
+registered at every edge from ``M`` and the copied ``LOCK_LEVEL`` as they
+stand after that edge, so it changes at ``F + 15``, or at ``F + 1`` after a
+new level. The block is locked while ``M < LOCK_LEVEL``. Every change of the lock state sets the sticky
 lock-change event.
 
 Each finger has a metric ``A`` (21 bits, signed, 0 after a core reset or a

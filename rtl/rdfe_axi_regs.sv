@@ -53,7 +53,6 @@ module rdfe_axi_regs #(
   input  logic                  scan_en
 );
 
-
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID            = 12'h000;
   localparam logic [11:0] ADDR_CTRL          = 12'h004;
@@ -83,7 +82,7 @@ module rdfe_axi_regs #(
   localparam logic [12:0] RESET_DELAY        = 13'h0040;
   localparam logic [31:0] RESET_WEIGHT       = 32'h0000_0800;
 
-  // Byte-strobe merge of a write into the current value.
+  // Byte strobe merge
   function automatic logic [31:0] merge_bytes(input logic [31:0] current,
                                               input logic [31:0] data,
                                               input logic [3:0]  strobe);
@@ -93,23 +92,25 @@ module rdfe_axi_regs #(
     return merged;
   endfunction
 
-  // Whether an offset names a register of this block.
-  function automatic logic is_mapped(input logic [11:0] addr);
-    logic [11:0] word;
-    word = {addr[11:2], 2'b00};
-    if (word <= ADDR_OVERRUN_COUNT)
+  // Offset decode for the response
+  function automatic logic is_mapped(input logic [11:2] word);
+    if (word <= ADDR_OVERRUN_COUNT[11:2])
       return 1'b1;
-    if (addr[11:8] == PAGE_FINGER)
-      return int'(addr[7:3]) < FINGERS;
-    if (addr[11:8] == PAGE_TRACK)
-      return int'(addr[7:2]) < FINGERS;
+    if (word[11:8] == PAGE_FINGER)
+      return int'(word[7:3]) < FINGERS;
+    if (word[11:8] == PAGE_TRACK)
+      return int'(word[7:2]) < FINGERS;
     return 1'b0;
   endfunction
+
+  // Low address bits ignored
+  logic unused_addr_bits;
+  assign unused_addr_bits = ^{s_axi_awaddr[1:0], s_axi_araddr[1:0]};
 
   // WRITE CHANNEL
   logic        aw_held;
   logic        w_held;
-  logic [11:0] wr_addr;
+  logic [11:2] wr_addr;
   logic [31:0] wr_data;
   logic [3:0]  wr_strb;
   logic        commit;
@@ -137,7 +138,7 @@ module rdfe_axi_regs #(
       if (aw_take) begin
         s_axi_awready <= 1'b0;
         aw_held       <= 1'b1;
-        wr_addr       <= s_axi_awaddr;
+        wr_addr       <= s_axi_awaddr[11:2];
       end else if (write_rearm) begin
         s_axi_awready <= 1'b1;
       end
@@ -175,7 +176,7 @@ module rdfe_axi_regs #(
   logic [4:0] wr_finger;                // finger of a DELAY or WEIGHT write
   logic [11:0] wr_word;
 
-  assign wr_word        = {wr_addr[11:2], 2'b00};
+  assign wr_word        = {wr_addr, 2'b00};
   assign wr_ctrl        = commit && wr_word == ADDR_CTRL;
   assign wr_finger_en   = commit && wr_word == ADDR_FINGER_EN;
   assign wr_gain        = commit && wr_word == ADDR_GAIN;
@@ -188,12 +189,17 @@ module rdfe_axi_regs #(
   assign wr_finger      = wr_addr[7:3];
 
   // GATED STORAGE
-  // Every field below is written only at a commit, so its clock runs only then.
+  // The clock also runs while the reset is in force. A two-state simulator
+  // can start with the reset already low and sees no falling edge, so the
+  // reset values are then applied at the clock edges.
   logic regs_clk;
+  logic regs_clk_enable;
+
+  assign regs_clk_enable = commit || !axi_rst_n;
 
   rdfe_clock_gate u_clock_gate (
     .clk         (axi_clk),
-    .enable      (commit),
+    .enable      (regs_clk_enable),
     .test_enable (scan_en),
     .gated_clk   (regs_clk)
   );
@@ -307,7 +313,7 @@ module rdfe_axi_regs #(
 
   // READ CHANNEL
   logic        ar_held;
-  logic [11:0] rd_addr;
+  logic [11:2] rd_addr;
   logic [31:0] rd_value;
   logic        read_rearm;
 
@@ -315,7 +321,7 @@ module rdfe_axi_regs #(
 
   always_comb begin
     logic [11:0] word;
-    word     = {rd_addr[11:2], 2'b00};
+    word     = {rd_addr, 2'b00};
     rd_value = '0;
     case (word)
       ADDR_ID:            rd_value = BLOCK_ID;
@@ -353,7 +359,7 @@ module rdfe_axi_regs #(
       if (s_axi_arvalid && s_axi_arready) begin
         s_axi_arready <= 1'b0;
         ar_held       <= 1'b1;
-        rd_addr       <= s_axi_araddr;
+        rd_addr       <= s_axi_araddr[11:2];
       end else if (read_rearm) begin
         s_axi_arready <= 1'b1;
       end

@@ -1,0 +1,87 @@
+// Combined error metric, lock state and lock-change event.
+module rdfe_lock_detector (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               frame_start,
+  input  logic [15:0]        cfg_lock_level,
+
+  input  logic               err_valid,       // high between F+14 and F+15
+  input  logic               err_usable,
+  input  logic signed [15:0] err_i,
+  input  logic signed [15:0] err_q,
+
+  input  logic               clr_req,         // lock-change clear request, axi_clk level
+  output logic               clr_ack,
+  output logic               evt_lock_change, // sticky
+  output logic               core_locked
+);
+
+  // CONFIGURATION COPY
+  logic [15:0] lock_level;
+  logic [15:0] lock_level_next;
+
+  assign lock_level_next = frame_start ? cfg_lock_level : lock_level;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      lock_level <= '0;
+    else
+      lock_level <= lock_level_next;
+  end
+
+  // ERROR METRIC
+  logic [16:0]        magnitude_i;
+  logic [16:0]        magnitude_q;
+  logic [17:0]        error_sum;
+  logic [15:0]        error_level;
+  logic signed [17:0] metric_step;
+  logic [15:0]        metric;
+  logic [15:0]        metric_next;
+  logic               locked_next;
+  logic               lock_change;
+
+  assign magnitude_i = err_i[15] ? 17'(-18'(err_i)) : 17'(err_i);
+  assign magnitude_q = err_q[15] ? 17'(-18'(err_q)) : 17'(err_q);
+  assign error_sum   = 18'(magnitude_i) + 18'(magnitude_q);
+  assign error_level = (error_sum > 18'd65535) ? 16'hffff : error_sum[15:0];
+  assign metric_step = $signed(18'(error_level) - 18'(metric)) >>> 4;
+  assign metric_next = (err_valid && err_usable) ? 16'(18'(metric) + metric_step) : metric;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      metric <= 16'hffff;
+    else
+      metric <= metric_next;
+  end
+
+  // LOCK STATE
+  // The state follows the metric and the level copy as they stand after each
+  // edge, so a new level shows at F+1 even while no symbol is combined.
+  assign locked_next = metric_next < lock_level_next;
+  assign lock_change = locked_next != core_locked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      core_locked <= 1'b0;
+    else
+      core_locked <= locked_next;
+  end
+
+  // LOCK-CHANGE EVENT
+  // A request is taken at the first edge that samples it with no acknowledge
+  // out, and an event at that edge wins over the clear.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evt_lock_change <= 1'b0;
+      clr_ack         <= 1'b0;
+    end else begin
+      clr_ack <= clr_req;
+      if (lock_change)
+        evt_lock_change <= 1'b1;
+      else if (clr_req && !clr_ack)
+        evt_lock_change <= 1'b0;
+    end
+  end
+
+endmodule
