@@ -118,11 +118,11 @@ Offset            Name              Type  Reset        Fields
 0x004             ``CTRL``          RW    0x00000000   [0] ``QAM16`` (0 QPSK, 1 16QAM);
                                                        [1] ``DFE_EN``
 0x008             ``FINGER_EN``     RW    0x00000000   [9:0] finger enables, one bit a finger
-0x00C             ``GAIN``          RW    0x000E080C   [4:0] ``WSHIFT``; [11:8] ``DSHIFT``;
+0x00C             ``GAIN``          RW    0x000A040C   [4:0] ``WSHIFT``; [11:8] ``DSHIFT``;
                                                        [20:16] ``BSHIFT``
 0x010             ``DFE_HOLDOFF``   RW    0x00000100   [15:0] combined symbols before tap
                                                        adaptation
-0x014             ``LOCK_LEVEL``    RW    0x01000200   [15:0] ``LOCK_LEVEL``;
+0x014             ``LOCK_LEVEL``    RW    0x01000300   [15:0] ``LOCK_LEVEL``;
                                                        [31:16] ``FINGER_LEVEL``
 0x018             ``LOAD``          RW    0x00000000   [9:0] write 1 to request a load of the
                                                        finger; reads the pending requests
@@ -151,8 +151,10 @@ Loads and clears across the clocks
 Commands from the AXI side and events from the core cross by a four-phase
 handshake of levels, so that none is lost or taken twice.
 
-* Load. Writing 1 to ``LOAD[f]`` sets the request, unless it is already
-  pending, in which case the write has no effect. The core takes a pending
+* Load. Writing 1 to ``LOAD[f]`` sets the request, unless the load is
+  still pending (request or acknowledge high), in which case the write
+  has no effect. ``LOAD`` reads 1 for a finger while its request or its
+  acknowledge is high. The core takes a pending
   request in the finger's next update slot (see the specification,
   *Loads*), and raises its acknowledge. The slave clears the request at
   the first ``axi_aclk`` edge at which the acknowledge is high, and the core
@@ -162,8 +164,8 @@ handshake of levels, so that none is lost or taken twice.
   written while the finger's load is pending, and a write then gives
   whichever value stands at that edge.
 * Event clear. Writing 1 to an ``IRQ_STATUS`` bit raises a clear request
-  for that event, unless one is already pending, in which case the write
-  has no effect. The core clears the sticky event once per request, at
+  for that event, unless the clear is still pending (request or
+  acknowledge high), in which case the write has no effect. The core clears the sticky event once per request, at
   the first ``clk`` edge that samples the request high, unless the event
   happens again at that edge. It then acknowledges, and the request and
   acknowledge fall as for a load. A read whose data are registered two or
@@ -200,7 +202,9 @@ Core reset alone                            The register file keeps its contents
                                             values. Pending loads stay pending. The fingers
                                             reload from ``DELAY`` and ``WEIGHT`` after it.
 AXI reset alone                             Registers return to reset values and pending
-                                            requests drop. ``llr_valid`` keeps pulsing. The
-                                            datapath takes the reset configuration at the
-                                            next frame start.
+                                            requests drop. The datapath takes the reset
+                                            configuration at the next frame start, so with
+                                            ``FINGER_EN`` at 0 no symbol is combined and
+                                            ``llr_valid`` stops until the host writes the
+                                            configuration again.
 ==========================================  ===================================================

@@ -61,7 +61,9 @@ is an ordinary timed path and there is no synchronizer between them.
 
 Each reset pin passes through a two-stage synchronizer in its own domain
 (``rdfe_reset_sync``). If the pin is first sampled high at edge E0 of its
-clock, the internal reset ends at E1. The synchronized reset drives the
+clock, the internal reset ends at E1. If it is first sampled low at edge
+A0, the internal reset is asserted just after A1, so registers take their
+reset values after A1 and nothing that they took at A1 remains. The synchronized reset drives the
 asynchronous clear of the domain's registers, but it only changes on the
 domain's clock edges, so no clear ever lands inside the other domain's
 setup window. Both clocks must run while either reset is asserted. In
@@ -123,7 +125,8 @@ otherwise the frame starts exactly eight cycles after the previous one.
 At most one request waits. A request that is presented while another one
 waits and does not start at that same edge is dropped: that symbol is
 skipped, the skipped-symbol count ``OVERRUN_COUNT`` increments (saturating
-at 65535), and the sticky overrun event is set. The waiting request keeps
+at 65535), and the sticky overrun event is set, both at the edge where the
+dropped request is presented. The waiting request keeps
 its own ``r`` and ``W``.
 
 With samples every four cycles the frames run back to back. An odd sample
@@ -141,7 +144,9 @@ that registers at an edge X uses the copy taken last before X. A
 configuration write therefore takes effect in the next frame and never
 splits a step. Note that with frames back to back the slicer and the
 demapper of symbol ``n`` (edges 13 and 14) already use the copy of frame
-``n+1``.
+``n+1``, and so do the later slots of the update pass. With other spacings
+two steps of one symbol can use different copies. The rule is exact, and
+the model follows it.
 
 Fingers
 -------
@@ -338,9 +343,12 @@ With the DFE enabled,
 
 ``u(n) = sat_16(z(n) - G(n) - b_1 d(n-1))``
 
+
 where ``G(n)`` is the sum of ``b_k d(n-k)`` for ``k = 2 .. 16``, formed two
 taps a cycle during frame ``n`` from the taps as they stand after the pass
-of symbol ``n-2``. With the DFE disabled the feedback is zero and
+of symbol ``n-2``. ``G(n)`` and ``z(n) - G(n) - b_1 d(n-1)`` are kept at 24 bits before
+the saturation. This width is exact, because the feedback stays within 22
+bits. With the DFE disabled the feedback is zero and
 ``u(n) = sat_16(z(n))``.
 
 The slicer decides each part of ``u`` separately:
@@ -351,7 +359,8 @@ The slicer decides each part of ``u`` separately:
 
 The error is ``e(n) = sat_16(1024 d(n) - u(n))`` for each part. For a symbol
 that is not combined, ``d(n) = 0``, ``e(n)`` is not usable, no LLRs are
-sent and the metrics are not updated.
+sent and the finger metrics are not updated, while ``M`` takes 65535 (see
+`Lock detector`_).
 
 Tap LMS
 ~~~~~~~
@@ -363,10 +372,13 @@ down to taps 1 and 2 at ``F_{n+1} + 14``. Taps 1 and 2 go last, so that
 ``e(n-1)`` only. For each tap,
 ``BA <- sat_24(BA - ((e(n) conj(d(n-k)) * 256) >> BSHIFT))``.
 
-Taps are updated only when ``e(n)`` is usable, the DFE is enabled and the
-hold-off has passed: the count of combined symbols since the last core
-reset up to and including symbol ``n`` (counted at ``F + 14``, saturating
-at 65535) must be at least ``DFE_HOLDOFF``. While a
+Taps are updated only when ``e(n)`` is usable, the DFE is enabled, at
+least one finger is locked and the hold-off has passed: the count of
+combined symbols since the last core reset up to and including symbol ``n``
+(counted at ``F + 14``, saturating at 65535) must be at least
+``DFE_HOLDOFF``. This condition is decided once for the whole pass, from the
+values that stand just before ``F_{n+1} + 7``, while ``BSHIFT`` follows the
+copy rule for each pair. While a
 symbol is not combined, its decision enters the history as zero, so the
 DFE cannot train on its own decisions before any finger combines.
 
@@ -392,17 +404,26 @@ Lock detector
 -------------
 
 The combined metric ``M`` (16 bits, unsigned, 65535 after a core reset)
-averages the decision error of each combined symbol at ``F + 15``:
-``M <- M + ((min(|eI| + |eQ|, 65535) - M) >> 4)``. The lock state is
-registered at every edge from ``M`` and the copied ``LOCK_LEVEL`` as they
-stand after that edge, so it changes at ``F + 15``, or at ``F + 1`` after a
-new level. The block is locked while ``M < LOCK_LEVEL``. Every change of the lock state sets the sticky
-lock-change event.
+averages the decision error at ``F + 15`` of every symbol:
+``M <- M + ((s - M) >> 4)``, where ``s = min(|eI| + |eQ|, 65535)`` for a
+combined symbol and ``s = 65535`` for one that was not combined.
 
-Each finger has a metric ``A`` (21 bits, signed, 0 after a core reset or a
-load), updated in its update slot whenever the finger's weight is updated:
-``A <- A + ((zOI dI + zOQ dQ - A) >> 4)`` with the held ``zO`` and ``d(n)``.
-A finger is locked while ``A >= FINGER_LEVEL`` and it is enabled.
+Each finger has a metric ``A`` (21 bits, signed, 0 after a core reset). It
+is written at ``F_{n+1} + 7 + s`` whenever the finger is updated from
+symbol ``n``: ``A <- A + ((zOI dI + zOQ dQ - A) >> 4)`` with the held ``zO``
+and ``d(n)``. A load clears it at that edge. A finger is locked while
+``A >= FINGER_LEVEL`` (``A`` signed, the level zero-extended) and it is
+enabled, both from the latest configuration copy.
+
+The block is locked while ``M < LOCK_LEVEL`` and at least one finger is
+locked. The lock state follows these registers and the configuration copy
+without a register of its own, so it changes at the edge where one of them
+changes. The sticky lock-change event is set at the edge after every change
+of the lock state. A core reset clears the lock state without setting the
+event. A lock that rests on the DFE's own decisions with no signal is
+avoided because the taps adapt only while a finger is locked (see
+`Tap LMS`_). Note that each finger reads samples ``D`` samples old, so its
+metric starts to decay only once its own path has faded.
 
 Pass-through
 ------------

@@ -74,10 +74,10 @@ module rdfe_axi_regs #(
   localparam logic [1:0]  RESP_SLVERR        = 2'b10;
 
   localparam logic [4:0]  RESET_WSHIFT       = 5'd12;
-  localparam logic [3:0]  RESET_DSHIFT       = 4'd8;
-  localparam logic [4:0]  RESET_BSHIFT       = 5'd14;
+  localparam logic [3:0]  RESET_DSHIFT       = 4'd4;
+  localparam logic [4:0]  RESET_BSHIFT       = 5'd10;
   localparam logic [15:0] RESET_HOLDOFF      = 16'h0100;
-  localparam logic [15:0] RESET_LOCK_LEVEL   = 16'h0200;
+  localparam logic [15:0] RESET_LOCK_LEVEL   = 16'h0300;
   localparam logic [15:0] RESET_FINGER_LEVEL = 16'h0100;
   localparam logic [12:0] RESET_DELAY        = 13'h0040;
   localparam logic [31:0] RESET_WEIGHT       = 32'h0000_0800;
@@ -276,7 +276,8 @@ module rdfe_axi_regs #(
 
   // LOAD AND CLEAR REQUESTS
   // A request falls at the first edge that finds its acknowledge high. A write
-  // of 1 while it is still pending changes nothing.
+  // of 1 while the request or its acknowledge is still high changes nothing,
+  // since a new request would otherwise meet the old acknowledge and drop.
   logic [31:0] load_set_bits;
   logic [1:0]  clr_set_bits;
 
@@ -291,13 +292,13 @@ module rdfe_axi_regs #(
       for (int f = 0; f < FINGERS; f++) begin
         if (load_req[f] && load_ack[f])
           load_req[f] <= 1'b0;
-        else if (load_set_bits[f])
+        else if (load_set_bits[f] && !load_ack[f])
           load_req[f] <= 1'b1;
       end
       for (int b = 0; b < 2; b++) begin
         if (clr_req[b] && clr_ack[b])
           clr_req[b] <= 1'b0;
-        else if (clr_set_bits[b])
+        else if (clr_set_bits[b] && !clr_ack[b])
           clr_req[b] <= 1'b1;
       end
     end
@@ -330,7 +331,7 @@ module rdfe_axi_regs #(
       ADDR_GAIN:          rd_value = gain_value;
       ADDR_DFE_HOLDOFF:   rd_value = holdoff_value;
       ADDR_LOCK_LEVEL:    rd_value = lock_level_value;
-      ADDR_LOAD:          rd_value = 32'(load_req);
+      ADDR_LOAD:          rd_value = 32'(load_req | load_ack);
       ADDR_STATUS:        rd_value = {30'd0, !core_rst_n, core_locked};
       ADDR_IRQ_STATUS:    rd_value = {30'd0, evt_sticky};
       ADDR_IRQ_ENABLE:    rd_value = irq_enable_value;

@@ -9,6 +9,7 @@ module rdfe_dfe (
   input  logic               cfg_dfe_en,
   input  logic [4:0]         cfg_bshift,
   input  logic [15:0]        cfg_holdoff,
+  input  logic               finger_lock_any, // at least one finger locked
 
   input  logic               sym_combined,    // stable between F+12 and F+13
   input  logic signed [22:0] soft_sum_i,      // from the combiner
@@ -296,7 +297,20 @@ module rdfe_dfe (
       end
   end
 
-  assign pass_update = pass_active && err_usable && dfe_en && combined_count >= holdoff;
+  // The update condition is taken once, just before the first pair, and held
+  // for the rest of the pass, because finger locks can change during it.
+  logic pass_condition;
+  logic pass_allowed;
+
+  assign pass_condition = err_usable && dfe_en && finger_lock_any && combined_count >= holdoff;
+  assign pass_update    = pass_active && (stage[7] ? pass_condition : pass_allowed);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pass_allowed <= 1'b0;
+    else if (stage[7])
+      pass_allowed <= pass_condition;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

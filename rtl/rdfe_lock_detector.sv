@@ -5,6 +5,7 @@ module rdfe_lock_detector (
 
   input  logic               frame_start,
   input  logic [15:0]        cfg_lock_level,
+  input  logic               finger_lock_any, // at least one finger locked
 
   input  logic               err_valid,       // high between F+14 and F+15
   input  logic               err_usable,
@@ -19,15 +20,11 @@ module rdfe_lock_detector (
 
   // CONFIGURATION COPY
   logic [15:0] lock_level;
-  logic [15:0] lock_level_next;
-
-  assign lock_level_next = frame_start ? cfg_lock_level : lock_level;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       lock_level <= '0;
     else
-      lock_level <= lock_level_next;
+      lock_level <= frame_start ? cfg_lock_level : lock_level;
   end
 
   // ERROR METRIC
@@ -38,15 +35,18 @@ module rdfe_lock_detector (
   logic signed [17:0] metric_step;
   logic [15:0]        metric;
   logic [15:0]        metric_next;
-  logic               locked_next;
   logic               lock_change;
 
   assign magnitude_i = err_i[15] ? 17'(-18'(err_i)) : 17'(err_i);
   assign magnitude_q = err_q[15] ? 17'(-18'(err_q)) : 17'(err_q);
   assign error_sum   = 18'(magnitude_i) + 18'(magnitude_q);
-  assign error_level = (error_sum > 18'd65535) ? 16'hffff : error_sum[15:0];
+  // A symbol that was not combined counts as the largest error, so the lock
+  // falls when every finger drops out.
+  assign error_level = !err_usable             ? 16'hffff
+                     : (error_sum > 18'd65535) ? 16'hffff
+                     : error_sum[15:0];
   assign metric_step = $signed(18'(error_level) - 18'(metric)) >>> 4;
-  assign metric_next = (err_valid && err_usable) ? 16'(18'(metric) + metric_step) : metric;
+  assign metric_next = err_valid ? 16'(18'(metric) + metric_step) : metric;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -56,16 +56,16 @@ module rdfe_lock_detector (
   end
 
   // LOCK STATE
-  // The state follows the metric and the level copy as they stand after each
-  // edge, so a new level shows at F+1 even while no symbol is combined.
-  assign locked_next = metric_next < lock_level_next;
-  assign lock_change = locked_next != core_locked;
+  logic locked_before;
+
+  assign core_locked = metric < lock_level && finger_lock_any;
+  assign lock_change = core_locked != locked_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      core_locked <= 1'b0;
+      locked_before <= 1'b0;
     else
-      core_locked <= locked_next;
+      locked_before <= core_locked;
   end
 
   // LOCK-CHANGE EVENT
