@@ -1,0 +1,79 @@
+# TOOL COMMANDS
+SYNTH_RUN := gatesyn
+PNR_RUN := laypnr -no_init -no_splash -threads $(THREADS) -exit
+SIM_RUN := poppy sim --threads $(THREADS) --build-threads $(THREADS)
+EQ_RUN := eqcheck
+
+# KIT VIEWS
+SC_LIB_SLOW := $(PDK_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_NAME := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIB_KIT := $(PDK_LIBS)/sky130_sram_macros/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+
+# The SRAM's typical view without its 0.04 ns limit on the address and mask
+# pins, which no cell meets. The SDC bounds those pins instead.
+SRAM_LIB := $(BUILD)/synth/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+
+$(SRAM_LIB): $(SRAM_LIB_KIT)
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@.tmp
+	grep -q 'cell *( *"\?$(SRAM_NAME)' $@.tmp
+	! grep -q 'max_transition *: *0\.04' $@.tmp
+	mv $@.tmp $@
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# Rebuild when FINGERS changes
+$(SYNTH_DIR)/fingers: FORCE
+	mkdir -p $(@D)
+	echo $(FINGERS) | cmp -s - $@ || echo $(FINGERS) > $@
+
+synth: $(SYNTH_DIR)/rdfe.v
+
+$(SYNTH_DIR)/rdfe.v: $(RTL) rtl/files.f tools/synth.tcl $(SDC_FILES) $(SRAM_LIB) $(SYNTH_DIR)/fingers
+	FINGERS=$(FINGERS) THREADS=$(THREADS) $(SYNTH_RUN) tools/synth.tcl rtl/files.f $(SRAM_LIB) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-046' $(SYNTH_DIR)/synth.log
+
+# EQUIVALENCE
+# eqcheck refuses paths through the build link and inputs in its own folder,
+# so each job runs in the real folder with its inputs one level down.
+EQ_DIR := $(BUILD)/eq
+EQ_WALL_S ?= 3000
+PNR_NETLIST ?= $(BUILD)/pnr/3_place.v
+
+# Where the reference holds x or undriven nets, the netlist may take any value
+# there, so such a job runs under dont_care and the findings are printed.
+define eq_job
+	cp $(SRAM_LIB) $(1)/in/sram.lib
+	golden_x=free; if grep -E '^(x|undriven|full_case|parallel_case) ' $(1)/ref.found; then golden_x=dont_care; fi; \
+	sed -e 's|@LIBERTY@|$(SC_LIB_SLOW)|' -e 's|@CONSTANTS@|$(2)|' -e 's|@WALL@|$(EQ_WALL_S)|' \
+	  -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$golden_x|" tools/eq_job.yaml.in > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQ_RUN) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  tail -5 eqcheck.out; test $$status -eq 0
+endef
+
+eq: eq-synth eq-placed
+
+eq-synth: $(SYNTH_DIR)/rdfe.v
+	rm -rf $(EQ_DIR)/synth && mkdir -p $(EQ_DIR)/synth/in
+	$(SYNTH_RUN) ref --top rdfe -G FINGERS=$(FINGERS) --lib $(SC_LIB_SLOW) --lib $(SRAM_LIB) --threads $(THREADS) \
+	  -o $(EQ_DIR)/synth/in/ref.v --findings $(EQ_DIR)/synth/ref.found $(RTL)
+	cp $(SYNTH_DIR)/rdfe.v $(EQ_DIR)/synth/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(EQ_DIR)/synth/in/
+	$(call eq_job,$(EQ_DIR)/synth,{})
+
+# The placed netlist carries the scan chains: shift is held off and the scan
+# outputs, which the RTL ties low, are left out of both designs.
+eq-placed: $(SYNTH_DIR)/rdfe.v
+	test -f $(PNR_NETLIST) || { echo "no placed netlist at $(PNR_NETLIST)"; exit 1; }
+	rm -rf $(EQ_DIR)/placed && mkdir -p $(EQ_DIR)/placed/in
+	$(SYNTH_RUN) ref --top rdfe -G FINGERS=$(FINGERS) --lib $(SC_LIB_SLOW) --lib $(SRAM_LIB) --threads $(THREADS) \
+	  --remove-port scan_out -o $(EQ_DIR)/placed/in/ref.v --findings $(EQ_DIR)/placed/ref.found $(RTL)
+	python3 tools/drop_output.py scan_out $(PNR_NETLIST) $(EQ_DIR)/placed/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(EQ_DIR)/placed/in/
+	$(call eq_job,$(EQ_DIR)/placed,{scan_en: 0})
+
+.PHONY: eq-synth eq-placed FORCE
+FORCE:
