@@ -1,0 +1,211 @@
+Coimbra-RDFE floorplan and clocking
+===================================
+
+The block is one flat sky130hd layout with eight
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros (479.78 x 397.5 um each) in two
+rows of four. Every size below follows from the synthesized cell area, the
+macro size and a few margins, and the floorplan script works each one out
+again from the netlist it is given. The figures quoted are those of the
+current netlist.
+
+Outline
+-------
+
+We size the core so that the macros and the synthesized standard cells fill
+46% of it at the floorplan. Scan flops, taps, repair buffers and the clock
+tree come on top of that, and the closing notes for sky130hd give a final
+routed utilization of about 68% as clean on met1 to met4.
+
+=============================  ===============  ==========================
+Quantity                       Value            Source
+=============================  ===============  ==========================
+Standard-cell area             0.4603 mm2       synthesized netlist
+Macro area                     1.5257 mm2       8 x 479.78 x 397.5 um
+Core area needed               4.3174 mm2       (cells + macros) / 0.46
+Core margin                    10.12 x 10.88 um 22 sites, 4 rows
+Die                            2970.22 x        twice as wide as high
+                               1485.12 um
+Core                           2949.98 x        whole sites and rows
+                               1463.36 um
+Utilization at the floorplan   46.0%            cells and macros over core
+=============================  ===============  ==========================
+
+With a die of 2H by H and margins mx and my, the core area is
+(2H - 2mx)(H - 2my). We solve that quadratic for H, round the core height to
+whole rows (2.72 um) and the width to whole sites (0.46 um), so the ratio
+holds to better than 0.1%.
+
+Macro field
+-----------
+
+The south row (R0) has its write port (``din0``, ``addr0[0]``, ``wmask0``,
+``clk0``) on its bottom edge, facing a write strip along the south edge. The
+north row is mirrored (MX), so its write port faces a strip along the north
+edge. Both rows have their read port (``dout1``, ``clk1``, ``csb1``,
+``addr1[0]``) towards the central band. Branch ``b`` has its even bank in the
+south row and its odd bank in the north row of one column.
+
+===========  ======  =====  =============  ==============
+Column       Branch  Lane   South (even)   North (odd)
+===========  ======  =====  =============  ==============
+west outer   0       0      R0             MX
+west inner   2       0      R0             MX
+east inner   3       1      MY             R180
+east outer   1       1      MY             R180
+===========  ======  =====  =============  ==============
+
+The east pair is the mirror image of the west pair, so the field is
+symmetric about the vertical centre line. In R0 the port-1 side edge
+(``addr1[3:1]`` at 68 to 83 um from the bottom, ``csb1`` near the top) is the
+east edge, and ``addr1[7:4]`` sit on the write edge near x = 414 um, close to
+that side. Each macro's read-address register therefore goes beside its
+port-1 side: for branches 0 and 1 that is the channel inside the pair, for
+branches 2 and 3 the central gap.
+
+Across the core width:
+
+=====================  =========  =========================================
+Item                   Width      Reason
+=====================  =========  =========================================
+Channel inside a pair  60.00 um   two 10 um halos leave 40 um of rows, wide
+                                  enough for taps (over 14 um) and the
+                                  read-address registers
+Central gap            799.54 um  the datapath between the lanes; set to
+                                  800 um, then snapped to sites
+Edge gap               55.66 um   what remains, split evenly; it carries the
+                                  ``addr0``, ``csb0`` and ``web0`` pins on
+                                  the port-0 side
+=====================  =========  =========================================
+
+So 2 x 55.66 + 4 x 479.78 + 2 x 60 + 799.54 = 2949.98 um.
+
+Across the core height the two rows take 2 x 397.5 um. The strips are about
+50 um, and each row's top edge is put 0.8 um above a multiple of 6.9 um,
+which the sky130 closing notes report as routing cleanly over the SRAM pins
+(2.5 and 3.6 um overflowed). That moves each strip by up to 3.45 um.
+
+=================  =========  ================================
+Item               Height     Row top edge
+=================  =========  ================================
+South write strip  47.82 um   456.20 um = 66 x 6.9 + 0.8
+Central band       568.50 um  the rest
+North write strip  52.04 um   1422.20 um = 206 x 6.9 + 0.8
+=================  =========  ================================
+
+Every macro lies on the manufacturing grid (5 nm) and carries a 10 um halo,
+and the rows are cut at the halo. Soft placement blockages, 60 um wide and
+30 um deep, cover both mouths of the four channels inside the pairs, where the
+routes into a channel meet the strip or the band. The placer keeps out of
+them, and repair buffers may still go there. The middle of each channel stays
+open for the read-address registers.
+
+Pins
+----
+
+Signal pins are on met2 (south and north edges) and met3 (west and east
+edges), and signals route on met1 to met4 only.
+
+======  ===================================================================
+Edge    Ports
+======  ===================================================================
+West    ``tx_in``
+East    ``tx_out``
+South   ``sample_data``, ``sample_valid``, ``clk``, ``rst_n``, ``scan_en``,
+        ``test_mode``, ``scan_in``, ``scan_out``
+North   ``llr_data``, ``llr_valid``, ``s_axi_*``, ``irq``, ``axi_aclk``,
+        ``axi_aresetn``
+======  ===================================================================
+
+Power grid
+----------
+
+The cell supplies are ``VPWR`` and ``VGND``, and the SRAM pins ``vccd1`` and
+``vssd1`` join them.
+
+* met1 rails, 0.48 um, along every row.
+* met4 straps, 1.6 um wide at a pitch of 27.6 um (30 met4 tracks), in the
+  standard-cell areas only. They stop at the macro halos.
+* met5 straps, 1.6 um wide at a pitch of 27.6 um, across the whole die and out
+  to the west and east edges. About 14 straps of each net cross each macro,
+  and via4 drops them onto the vertical met4 sides of its ring.
+
+The block is fed at both ends of every met5 strap, 1 um inside the west and
+east edges (106 points a net). The floorplan stage writes these as the
+sign-off configuration's ``power.sources``.
+
+The limit is a static drop of 3% (54 mV) on each rail, with each SRAM at
+6 mW. A rough estimate, not an analysis: 48 mW of SRAM and about as much logic
+draw some 55 mA, or about 1 mA for each of the 53 met5 straps of a net. A
+2970 um strap of 1.6 um met5 (about 18 mOhm/um) loaded evenly and fed at both
+ends drops I R / 8, about 7 mV, which leaves most of the budget for met4 and
+the rails.
+
+Clocking
+--------
+
+``core_clk`` (12.5 ns) enters on the south edge at ``clk`` and ``axi_clk``
+(25 ns) on the north edge at ``axi_aclk``, beside the AXI ports that the
+register file serves. Both SRAM ports are clocked by ``core_clk``: ``clk0``
+sits on the write edge and ``clk1`` on the read edge of each macro. Up to
+detailed placement the clocks are ideal, the SRAM's typical view carries the
+10% derate of the constraints, and wires are estimated from the sky130 layer
+values, signals on met2 and met3 and clocks on met3 and met4.
+
+Scan
+----
+
+Every flip-flop is swapped for its scan twin of the same drive after the
+floorplan (``dfrtp`` to ``sdfrtp``, ``dfxtp`` to ``sdfxtp``, ``dfstp`` to
+``sdfstp``). After a first global placement by wire length, eight chains are
+stitched by location.
+
+* Chain 7 holds every ``axi_clk`` flop, found by tracing clocks rather than by
+  name, so it holds the register file and ``u_reset_sync_axi``.
+* Chains 0 to 6 share the ``core_clk`` flops, cut into seven slices of equal
+  count from west to east and read as a serpentine of 40 um bands.
+* ``scan_in[i]`` feeds the first flop's ``SCD`` and the last flop's ``Q``
+  drives ``scan_out[i]``. The tie that held the scan outputs low is removed.
+* A chain that would end on a synchronizer's first stage swaps its last two
+  flops, because that stage is the one that can go metastable.
+* ``scan_en`` drives every ``SCE`` through a tree of ``buf_4`` cells, 24 sinks
+  a leaf and 12 buffers a branch, placed at the centre of their loads.
+
+Placement
+---------
+
+The cells take about a fifth of the free core, so global placement aims at a
+local density of 0.55. That keeps each cluster open enough to route on met1
+to met4 once repair and the clock tree have added their cells. Placement is
+timing driven at the slow corner (ss_100C_1v60) with the functional
+constraints, followed by ``repair_design`` and detailed placement.
+
+Results of the current netlist:
+
+=========================  =========================
+Figure                     Value
+=========================  =========================
+Scan flops                 6,053 (547 in chain 7)
+Core chains                786 or 787 flops each
+Worst setup slack          +0.130 ns (core_clk)
+Total negative slack       0
+Worst hold slack           +0.210 ns (ideal clocks)
+Utilization after          51.0% (cells, taps and
+placement                  macros over the core)
+=========================  =========================
+
+Flow checks
+-----------
+
+A stage fails on any of these:
+
+* a constraint that matches nothing, or an unconstrained endpoint, an
+  unclocked register or a combinational loop;
+* a macro off the manufacturing grid, outside the core or overlapping another;
+* a supply net whose shapes are not all connected;
+* a placement that the legality check rejects.
+
+``make check-floorplan`` holds the placed layout to the targets above
+(utilization at the floorplan, the 2:1 outline, halos and mouth blockages,
+pin edges, macro orientations, the eight chains and their clocks, and the
+signal layers). ``make check-floorplan-test`` turns one macro in a copy of the
+placed layout and expects the check to reject it.
