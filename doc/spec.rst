@@ -230,7 +230,7 @@ s+5         finger       ``yE``, ``yO``, ``yL`` registered
 s+6         finger       weight multiply, first stage
 s+7         finger       ``zO`` and ``q`` registered; update of the finger
                          from symbol ``n-1`` (delay, held points)
-s+8         combiner     lane sum accumulates ``zO``; weight update from
+s+8         weight       lane sum accumulates ``zO``; weight update from
                          symbol ``n-1``
 ==========  ===========  ====================================================
 

@@ -20,7 +20,7 @@ sdc = ["constraints/rdfe_shift.sdc"]
 # MACROS
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/pnr/sram.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # SCAN

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Runs the integration checks in order and reports each one.
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+SIGNOFF_ONLY=${SIGNOFF_ONLY:-lock,design,bench,mutants}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$BUILD/ci/$name.log"
+  local start=$SECONDS
+  echo "== $name"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -15 "$log" | sed 's/^/   | /'
+  fi
+}
+
+mkdir -p "$BUILD/ci"
+
+# FUNCTION
+step cases python3 model/gen_cases.py --check
+step signoff_function signoff run signoff/rdfe.toml --only "$SIGNOFF_ONLY" --out "$BUILD/signoff_ci"
+
+# LAYOUT THROUGH PLACEMENT
+step place make place
+step check_floorplan make check-floorplan
+step check_floorplan_test make check-floorplan-test
+step equivalence make eq
+step signoff_early signoff run signoff/rdfe.toml --early "$BUILD/pnr/3_place.def" --out "$BUILD/signoff_early"
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
