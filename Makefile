@@ -1,11 +1,11 @@
 BUILD ?= build
 THREADS ?= 8
-FINGERS ?= 8
+FINGERS ?= 6
 
 RTL := $(shell cat rtl/files.f 2>/dev/null)
 PDK_LIBS := $(PDK_ROOT)/sky130A/libs.ref
 
-.PHONY: all ci cases-check early clean
+.PHONY: all ci cases-check early picture clean
 
 all: place
 
@@ -21,6 +21,11 @@ cases-check:
 
 early: $(BUILD)/pnr/3_place.odb
 	signoff run signoff/rdfe.toml --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early
+
+# README PICTURE
+# The committed picture is the placed layout, reduced to a few colours.
+picture: $(BUILD)/pnr/place.png
+	convert $< -resize 760x -colors 8 doc/img/rdfe_place.png
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/sim

@@ -59,8 +59,9 @@ and sends one every four cycles in normal operation. Faster bursts are
 written but can skip symbols (see the specification, *Frames*).
 
 ``llr_valid`` is high for one cycle per combined symbol, and ``llr_data``
-holds its value until the next pulse. There is no ready. An odd sample
-taken at edge t gives its LLRs at t+16 when the block is idle.
+holds its value until the next pulse. There is no ready. For an odd sample
+taken at edge t when the block is idle, ``llr_valid`` is registered high at
+edge t+16, so it is seen at edge t+17.
 
 Reset timing
 ------------
@@ -81,7 +82,9 @@ First handshake        E3 is the first edge at which an AW, W or AR transfer is 
 
 While the AXI reset is in force the ready and valid outputs and ``irq`` are
 0 from the second ``axi_aclk`` edge after ``axi_aresetn`` falls, so no
-transfer is accepted. While only the core reset is in force the
+transfer is accepted. A valid offered then is never taken, and the master
+should hold it low. A read registered at edge X shows ``STATUS`` bit 1 set
+when the core reset is in force just before X. While only the core reset is in force the
 slave runs, and the register file takes writes. Load requests written then
 stay pending until the core takes them after its reset.
 
@@ -162,7 +165,11 @@ handshake of levels, so that none is lost or taken twice.
   low. ``DELAY[f]`` and
   ``WEIGHT[f]`` are read by the core at the slot edge. They must not be
   written while the finger's load is pending, and a write then gives
-  whichever value stands at that edge.
+  whichever value stands at that edge. Writing 0 to a ``LOAD`` bit has no
+  effect, so a request cannot be withdrawn. A load is taken whether or not
+  the finger is enabled, and ``TRACK`` then shows the clamped start delay.
+  A 1 in a byte whose strobe is 0 requests nothing, for loads and clears
+  alike.
 * Event clear. Writing 1 to an ``IRQ_STATUS`` bit raises a clear request
   for that event, unless the clear is still pending (request or
   acknowledge high), in which case the write has no effect. The core clears the sticky event once per request, at
@@ -190,8 +197,10 @@ AR and AW presented together                Both are taken. The order between th
 Start-delay load meets the finger's         The load replaces the update in that slot. The
 update                                      next update of the finger comes from the first
                                             symbol read at the new delay.
-Configuration write in mid-frame            Takes effect at the next frame start. Steps of
-                                            the running frame keep the old value.
+Configuration write in mid-frame            Takes effect with the copy at the next frame
+                                            start (F+1). A step of an earlier symbol that
+                                            registers after that copy uses the new value
+                                            (specification, Frames).
 Sample write beside a read of the same      Never the same address within the legal delay
 bank                                        range. Reads and writes use separate macro ports.
 Event at the edge that clears it            The event wins and the bit stays set.
@@ -202,7 +211,11 @@ Core reset alone                            The register file keeps its contents
                                             values. Pending loads stay pending. The fingers
                                             reload from ``DELAY`` and ``WEIGHT`` after it.
 AXI reset alone                             Registers return to reset values and pending
-                                            requests drop. The datapath takes the reset
+                                            requests drop. ``STATUS``, ``IRQ_STATUS``,
+                                            ``FINGER_LOCK``, ``OVERRUN_COUNT`` and
+                                            ``TRACK`` keep their core values, so
+                                            ``IRQ_STATUS`` can show an event while ``irq``
+                                            is 0. The datapath takes the reset
                                             configuration at the next frame start, so with
                                             ``FINGER_EN`` at 0 no symbol is combined and
                                             ``llr_valid`` stops until the host writes the

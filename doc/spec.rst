@@ -23,7 +23,7 @@ Parameters and sizes
 ============================  =========  =====================================
 Item                          Value      Note
 ============================  =========  =====================================
-``FINGERS``                   8          legal 6 to 10, throughput unchanged
+``FINGERS``                   6          legal 6 to 10, throughput unchanged
 Lanes                         2          for every legal ``FINGERS``
 Slots per lane                5          finger ``f`` is in lane ``f mod 2``,
                                          slot ``f div 2``
@@ -34,10 +34,13 @@ Sample memory per branch      512        25.6 us, two macros of 256 words
 DFE taps                      16         complex, LMS adapted
 ============================  =========  =====================================
 
-Finger ``f`` serves branch ``f mod 4``. With eight fingers every branch has
-two fingers and every lane four, and within a lane successive slots
+Finger ``f`` serves branch ``f mod 4``. Within a lane successive slots
 alternate between two branches (lane 0 serves branches 0 and 2, lane 1
-serves branches 1 and 3).
+serves branches 1 and 3). With the shipped six fingers, branches 0 and 1
+have two fingers and branches 2 and 3 one, and each lane has three. Six
+is the legal count that comes nearest the planned cell count (see the run
+record of the first synthesis), and the schedule and the throughput are the
+same for every legal count.
 
 Notation
 --------
@@ -436,7 +439,8 @@ Throughput
 
 One symbol per frame, one frame per eight cycles. The workload run of the
 testbench feeds a sample every four cycles and prints the mean spacing of
-``llr_valid`` pulses as ``FIGURE cycles_per_symbol``, which must be 8.0.
+``llr_valid`` pulses from the seventeenth to the last as
+``FIGURE cycles_per_symbol``, which must be 8.0.
 
 Integration
 -----------

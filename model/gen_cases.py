@@ -10,6 +10,9 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import rdfe_model as rm  # noqa: E402
 
+FINGERS = 6
+ALL_FINGERS = (1 << FINGERS) - 1
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 
@@ -129,11 +132,20 @@ class Channel:
         return values
 
 
-def standard_paths(rng, fingers_main, fingers_second, delays=None, isi=True):
+def branch_fingers(leading=()):
+    order = []
+    for b in range(4):
+        fingers = [f for f in range(FINGERS) if f % 4 == b]
+        first = [f for f in leading if f in fingers]
+        order.append(first + [f for f in fingers if f not in first])
+    return order
+
+
+def standard_paths(rng, leading=(), delays=None, isi=True):
     paths = []
     used = []
-    for b in range(4):
-        for role, finger in (("main", fingers_main[b]), ("second", fingers_second[b])):
+    for b, fingers in enumerate(branch_fingers(leading)):
+        for rank, finger in enumerate(fingers):
             if delays and finger in delays:
                 delay = delays[finger]
             else:
@@ -142,11 +154,11 @@ def standard_paths(rng, fingers_main, fingers_second, delays=None, isi=True):
                     if all(abs(delay - other) > 24 for other in used):
                         break
             used.append(delay)
-            magnitude = rng.uniform(0.8, 1.1) if role == "main" else rng.uniform(0.12, 0.18)
+            magnitude = rng.uniform(0.8, 1.1) if rank == 0 else rng.uniform(0.12, 0.18)
             phase = rng.uniform(-np.pi, np.pi)
             paths.append(Path(b, delay, magnitude * np.exp(1j * phase), finger))
         if isi:
-            main = paths[-2]
+            main = paths[-len(fingers)]
             phase = rng.uniform(-np.pi, np.pi)
             paths.append(Path(b, main.delay - rng.choice([2.0, 4.0]), 0.15 * np.exp(1j * phase)))
     return paths
@@ -229,7 +241,7 @@ class Case:
         self.silent_air = {air for air, silent in zip(self.sample_air, self.silent) if silent}
 
         plain = [(e[0], e[1], e[2], e[3] if e[3] is not None else 0) for e in events]
-        model = rm.Model(plain, trace=True)
+        model = rm.Model(plain, FINGERS, trace=True)
         llrs, reads = model.run()
         self.model = model
         self.llrs = llrs
@@ -250,7 +262,7 @@ class Case:
             for i in wanted:
                 e = plain[i]
                 probe[i] = (e[0] + delta, e[1], e[2], e[3])
-            model = rm.Model(probe)
+            model = rm.Model(probe, FINGERS)
             model.run()
             probes[delta] = model.reads
         for i in wanted:
@@ -328,13 +340,14 @@ def reset_start(case, N0=2):
 
 def case_workload():
     rng = np.random.default_rng(1001)
-    paths = standard_paths(rng, [0, 1, 2, 3], [4, 5, 6, 7])
+    paths = standard_paths(rng)
     channel = Channel(rng, True, paths, scale=150, noise=4.0, symbols=2100)
     case = Case("workload", channel)
     N = reset_start(case)
-    N = case.setup(N, ctrl=3, gain_value=gain(12, 4, 10), holdoff=256, lock_level=0x01000200, finger_en=0xFF)
+    N = case.setup(N, ctrl=3, gain_value=gain(12, 4, 10), holdoff=256, lock_level=0x01000200,
+                   finger_en=ALL_FINGERS)
     N = case.samples(N, 4000)
-    for f in range(8):
+    for f in range(FINGERS):
         case.read(N - 2000 + 16 * f, track_reg(f))
     case.read(N - 1000, REG["STATUS"], "STATUS")
     case.read(N - 900, REG["FINGER_LOCK"], "FINGER_LOCK")
@@ -346,11 +359,7 @@ def case_workload():
 
 def drift_case(name, seed, qam16, finger, start, stop, symbols, gain_value, scale):
     rng = np.random.default_rng(seed)
-    main = [0, 1, 2, 3]
-    second = [4, 5, 6, 7]
-    if finger >= 4:
-        main[finger % 4], second[finger % 4] = finger, finger % 4
-    paths = standard_paths(rng, main, second, delays={finger: start})
+    paths = standard_paths(rng, leading=[finger], delays={finger: start})
     for path in paths:
         if path.finger == finger:
             path.drift = (600, 2 * symbols - 1000, stop)
@@ -358,7 +367,7 @@ def drift_case(name, seed, qam16, finger, start, stop, symbols, gain_value, scal
     case = Case(name, channel)
     N = reset_start(case)
     N = case.setup(N, ctrl=2 | qam16, gain_value=gain_value, holdoff=128, lock_level=0x01000200,
-                   finger_en=0xFF)
+                   finger_en=ALL_FINGERS)
     first = N
     N = case.samples(N, 2 * symbols)
     for edge in range(first + 1600, N, 1600):
@@ -370,7 +379,7 @@ def drift_case(name, seed, qam16, finger, start, stop, symbols, gain_value, scal
 
 
 def case_qpsk_drift():
-    return drift_case("qpsk_drift", 1002, 0, 0, 100.9375, 102.0, 2700, gain(10, 2, 8), 300)
+    return drift_case("qpsk_drift", 1012, 0, 0, 100.9375, 102.0, 2700, gain(10, 2, 8), 300)
 
 
 def case_qam16_drift():
@@ -379,13 +388,14 @@ def case_qam16_drift():
 
 def case_core_reset():
     rng = np.random.default_rng(1004)
-    paths = standard_paths(rng, [0, 1, 6, 3], [4, 5, 2, 7], delays={6: 400.3})
+    late = FINGERS - 2
+    paths = standard_paths(rng, leading=[late], delays={late: 400.3})
     channel = Channel(rng, True, paths, scale=150, noise=4.0, symbols=2000)
     case = Case("core_reset", channel)
     starts = channel.start_values()
     N = reset_start(case)
     N = case.setup(N, ctrl=3, gain_value=gain(12, 4, 10), holdoff=256, lock_level=0x01000200,
-                   finger_en=0xFF, starts=starts)
+                   finger_en=ALL_FINGERS, starts=starts)
     N = case.samples(N, 1600)
     case.read(N - 200, REG["STATUS"], "STATUS")
     case.read(N - 120, REG["FINGER_LOCK"], "FINGER_LOCK")
@@ -397,11 +407,11 @@ def case_core_reset():
     case.core_reset(high, 1)
     N = case.samples(N, (high + 2 - N) // 4)
     case.read(low + 4, REG["STATUS"], "STATUS")
-    case.read(low + 4, track_reg(6))
+    case.read(low + 4, track_reg(late))
     case.read(low + 4, REG["CTRL"])
     case.read(low + 4, REG["GAIN"])
-    case.read(low + 4, delay_reg(6))
-    case.read(low + 4, weight_reg(6))
+    case.read(low + 4, delay_reg(late))
+    case.read(low + 4, weight_reg(late))
     case.write(low + 4, delay_reg(1), starts[1][0] + 3)
     case.write(low + 4, REG["LOAD"], 0x02)
     case.read(low + 4, REG["LOAD"], "LOAD")
@@ -414,24 +424,24 @@ def case_core_reset():
     N = case.samples(N, 2200)
     case.read(first + 60, REG["LOAD"], "LOAD")
     case.read(first + 80, track_reg(1))
-    case.read(first + 100, track_reg(6))
+    case.read(first + 100, track_reg(late))
     case.read(first + 2400, REG["FINGER_LOCK"], "FINGER_LOCK")
     case.read(N - 800, REG["FINGER_LOCK"], "FINGER_LOCK")
-    case.read(N - 700, track_reg(6))
+    case.read(N - 700, track_reg(late))
     case.read(N - 600, REG["STATUS"], "STATUS")
-    case.read(N - 500, delay_reg(6))
+    case.read(N - 500, delay_reg(late))
     case.build(N + 40)
     return case, 400
 
 
 def case_axi_reset():
     rng = np.random.default_rng(1005)
-    paths = standard_paths(rng, [0, 1, 2, 3], [4, 5, 6, 7])
+    paths = standard_paths(rng)
     channel = Channel(rng, True, paths, scale=150, noise=4.0, symbols=1900)
     case = Case("axi_reset", channel)
     N = reset_start(case)
     N = case.setup(N, ctrl=3, gain_value=gain(12, 4, 10), holdoff=128, lock_level=0x00C00300,
-                   finger_en=0xFF)
+                   finger_en=ALL_FINGERS)
     first = N
     N = case.samples(N, 3600)
 
@@ -451,7 +461,7 @@ def case_axi_reset():
     case.read(N1, track_reg(2))
 
     # fingers first, so the reset CTRL (QPSK, no DFE) shows in the LLRs
-    N2 = case.write(low + 400, REG["FINGER_EN"], 0xFF)
+    N2 = case.write(low + 400, REG["FINGER_EN"], ALL_FINGERS)
     N3 = case.write(N2 + 320, REG["CTRL"], 3)
     case.write(N3, REG["GAIN"], gain(12, 4, 10))
     case.write(N3, REG["LOCK_LEVEL"], 0x00C00300)
@@ -464,12 +474,12 @@ def case_axi_reset():
 
 def case_early_burst():
     rng = np.random.default_rng(1006)
-    paths = standard_paths(rng, [0, 1, 2, 3], [4, 5, 6, 7])
+    paths = standard_paths(rng)
     channel = Channel(rng, False, paths, scale=300, noise=6.0, symbols=1500)
     case = Case("early_burst", channel)
     N = reset_start(case)
     N = case.setup(N, ctrl=2, gain_value=gain(10, 2, 8), holdoff=128, lock_level=0x01000200,
-                   finger_en=0xFF, irq_enable=0x2)
+                   finger_en=ALL_FINGERS, irq_enable=0x2)
     N = case.samples(N, 600)
 
     # one odd sample two cycles early
@@ -500,54 +510,58 @@ def case_early_burst():
 
 def case_loads():
     rng = np.random.default_rng(1007)
-    paths = standard_paths(rng, [0, 1, 6, 7], [4, 5, 2, 3])
+    mid_pass = [1, FINGERS - 2]
+    paused = 0
+    in_reset = 3
+    paths = standard_paths(rng, leading=mid_pass)
     channel = Channel(rng, True, paths, scale=150, noise=4.0, symbols=2800)
     case = Case("loads", channel)
     starts = channel.start_values()
     N = reset_start(case)
     N = case.setup(N, ctrl=3, gain_value=gain(12, 4, 10), holdoff=128, lock_level=0x01000200,
-                   finger_en=0xFF, starts=starts)
+                   finger_en=ALL_FINGERS, starts=starts)
     first = N
     N = case.samples(N, 3000)
 
-    # load landing in mid-pass: slot 0 misses it, slot 3 takes it
-    case.write(first + 2000, delay_reg(1), starts[1][0] + 8)
-    case.write(first + 2000, delay_reg(6), starts[6][0] - 8)
+    # The request is set at F + 8, after the passes of slots 0 and 1, so finger 1 keeps
+    # its update in this frame and a later slot takes the load.
+    case.write(first + 2000, delay_reg(mid_pass[0]), starts[mid_pass[0]][0] + 8)
+    case.write(first + 2000, delay_reg(mid_pass[1]), starts[mid_pass[1]][0] - 8)
     start = frame_phase(case, first + 2400)
     assert start % 2 == 0
-    assert case.write(start + 6, REG["LOAD"], 0x42) == start + 6
+    assert case.write(start + 6, REG["LOAD"], 1 << mid_pass[0] | 1 << mid_pass[1]) == start + 6
     case.read(start + 40, REG["LOAD"], "LOAD")
     for delta in (60, 400, 1200, 2400):
-        case.read(start + delta, track_reg(1))
-        case.read(start + delta, track_reg(6))
+        for f in mid_pass:
+            case.read(start + delta, track_reg(f))
 
     # second load while the first is pending, during a pause in traffic
     pause = N + 160
     assert case.air % 2 == 0
-    case.write(N + 40, REG["LOAD"], 0x10)
+    case.write(N + 40, REG["LOAD"], 1 << paused)
     case.read(N + 40, REG["LOAD"], "LOAD")
-    case.write(N + 40, REG["LOAD"], 0x10)
+    case.write(N + 40, REG["LOAD"], 1 << paused)
     case.read(N + 40, REG["LOAD"], "LOAD")
     assert case.axi_next <= pause
     N = case.samples(pause, 1000)
     case.read(pause + 200, REG["LOAD"], "LOAD")
-    case.read(pause + 200, track_reg(4))
+    case.read(pause + 200, track_reg(paused))
 
     # load written during a core reset
     low = N - 2
     high = low + 80
     case.core_reset(low, 0)
     case.core_reset(high, 1)
-    case.write(low + 4, delay_reg(7), starts[7][0] + 4)
-    case.write(low + 4, REG["LOAD"], 0x80)
+    case.write(low + 4, delay_reg(in_reset), starts[in_reset][0] + 4)
+    case.write(low + 4, REG["LOAD"], 1 << in_reset)
     case.read(low + 4, REG["LOAD"], "LOAD")
-    case.write(low + 4, REG["LOAD"], 0x80)
+    case.write(low + 4, REG["LOAD"], 1 << in_reset)
     case.read(low + 4, REG["LOAD"], "LOAD")
-    case.read(low + 4, track_reg(7))
+    case.read(low + 4, track_reg(in_reset))
     assert case.axi_next <= high
     N = case.samples(high + 2, 1400)
     case.read(high + 80, REG["LOAD"], "LOAD")
-    case.read(high + 80, track_reg(7))
+    case.read(high + 80, track_reg(in_reset))
     case.read(N - 200, REG["STATUS"], "STATUS")
     case.build(N + 40)
     return case, 300
@@ -555,12 +569,12 @@ def case_loads():
 
 def case_gaps():
     rng = np.random.default_rng(1008)
-    paths = standard_paths(rng, [0, 1, 2, 3], [4, 5, 6, 7])
+    paths = standard_paths(rng)
     channel = Channel(rng, True, paths, scale=150, noise=4.0, symbols=1200)
     case = Case("gaps", channel)
     N = reset_start(case)
     N = case.setup(N, ctrl=3, gain_value=gain(12, 4, 10), holdoff=128, lock_level=0x01000200,
-                   finger_en=0xFF)
+                   finger_en=ALL_FINGERS)
 
     # back to back, with a mid-frame gain change
     first = N
@@ -573,14 +587,14 @@ def case_gaps():
     first = N
     N = case.samples(N, 500, spacing=6)
     case.write(first + 1203, REG["GAIN"], gain(12, 4, 10))
-    case.write(first + 1605, REG["FINGER_EN"], 0xF7)
+    case.write(first + 1605, REG["FINGER_EN"], ALL_FINGERS & ~0x08)
     case.read(first + 2000, REG["FINGER_LOCK"], "FINGER_LOCK")
 
     # irregular spacing
     spacing = iter(rng.integers(4, 9, size=1000))
     first = N
     N = case.samples(N, 800, spacing=lambda: int(next(spacing)))
-    case.write(first + 1001, REG["FINGER_EN"], 0xFF)
+    case.write(first + 1001, REG["FINGER_EN"], ALL_FINGERS)
     case.write(first + 2001, REG["CTRL"], 1)
     case.write(first + 3001, REG["CTRL"], 3)
     case.read(N - 400, track_reg(3))
@@ -592,12 +606,12 @@ def case_gaps():
 
 def case_lock_irq():
     rng = np.random.default_rng(1009)
-    paths = standard_paths(rng, [0, 1, 2, 3], [4, 5, 6, 7])
+    paths = standard_paths(rng)
     channel = Channel(rng, False, paths, scale=300, noise=6.0, symbols=1500)
     case = Case("lock_irq", channel)
     N = reset_start(case)
     N = case.setup(N, ctrl=2, gain_value=gain(10, 2, 8), holdoff=128, lock_level=0x01000200,
-                   finger_en=0xFF, irq_enable=0x1)
+                   finger_en=ALL_FINGERS, irq_enable=0x1)
     first = N
     N = case.samples(N, 750)
 
@@ -615,15 +629,16 @@ def case_lock_irq():
     case.read(first + 1500, REG["FINGER_LOCK"], "FINGER_LOCK")
     clear = case.write(first + 1500, REG["IRQ_STATUS"], 0x1)
     case.read(clear + 8, REG["IRQ_STATUS"], "IRQ_STATUS")
-    case.write(first + 1800, REG["FINGER_EN"], 0xFF)
+    case.write(first + 1800, REG["FINGER_EN"], ALL_FINGERS)
     case.read(first + 2800, REG["STATUS"], "STATUS")
     case.read(first + 2800, REG["IRQ_STATUS"], "IRQ_STATUS")
     clear = case.write(first + 2800, REG["IRQ_STATUS"], 0x1)
     case.read(clear + 8, REG["IRQ_STATUS"], "IRQ_STATUS")
 
-    # The signal is removed for longer than the largest path delay, so every finger fades.
+    # The signal is removed for 140 samples beyond the largest path delay, so every finger fades.
     silent = N
-    N = case.samples(N, 480, silent=True)
+    longest = max(path.delay for path in paths)
+    N = case.samples(N, 2 * int(longest / 2) + 140, silent=True)
     case.read(silent + 1600, REG["STATUS"], "STATUS")
     case.read(silent + 1600, REG["FINGER_LOCK"], "FINGER_LOCK")
     case.read(N - 120, REG["STATUS"], "STATUS")

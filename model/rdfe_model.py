@@ -3,8 +3,8 @@ import argparse
 import os
 import sys
 
-FINGERS = 8
-SLOTS = (FINGERS + 1) // 2
+FINGERS_LEGAL = range(6, 11)
+SLOTS = 5
 TAPS = 16
 DA_MIN = 4 << 15
 DA_MAX = (501 << 15) - 1
@@ -92,7 +92,8 @@ class Config:
 # REGISTER FILE
 
 class Registers:
-    def __init__(self):
+    def __init__(self, fingers):
+        self.fingers = fingers
         self.reset()
 
     def reset(self):
@@ -102,14 +103,13 @@ class Registers:
         self.holdoff = 0x100
         self.lock_level = 0x01000300
         self.irq_enable = 0
-        self.delay = [0x40] * FINGERS
-        self.weight = [0x800] * FINGERS
-        self.load_req = [0] * FINGERS
+        self.delay = [0x40] * self.fingers
+        self.weight = [0x800] * self.fingers
+        self.load_req = [0] * self.fingers
         self.clr_req = [0, 0]
         self.irq = 0
 
-    @staticmethod
-    def decode(address):
+    def decode(self, address):
         address &= 0xFFC
         names = {0x000: "ID", 0x004: "CTRL", 0x008: "FINGER_EN", 0x00C: "GAIN",
                  0x010: "DFE_HOLDOFF", 0x014: "LOCK_LEVEL", 0x018: "LOAD", 0x01C: "STATUS",
@@ -117,16 +117,16 @@ class Registers:
                  0x02C: "OVERRUN_COUNT"}
         if address in names:
             return names[address], 0
-        if 0x100 <= address < 0x100 + 8 * FINGERS:
+        if 0x100 <= address < 0x100 + 8 * self.fingers:
             finger = (address - 0x100) >> 3
             return ("DELAY" if address & 4 == 0 else "WEIGHT"), finger
-        if 0x200 <= address < 0x200 + 4 * FINGERS:
+        if 0x200 <= address < 0x200 + 4 * self.fingers:
             return "TRACK", (address - 0x200) >> 2
         return None, 0
 
     def read(self, address, core, core_reset_in_force):
         name, finger = self.decode(address)
-        finger_mask = (1 << FINGERS) - 1
+        finger_mask = (1 << self.fingers) - 1
         if name is None:
             return 0, SLVERR
         values = {
@@ -163,7 +163,7 @@ class Registers:
         def merge(old, field_mask):
             return (old & ~mask | data & mask) & field_mask
 
-        finger_mask = (1 << FINGERS) - 1
+        finger_mask = (1 << self.fingers) - 1
         if name == "CTRL":
             self.ctrl = merge(self.ctrl, 0x3)
         elif name == "FINGER_EN":
@@ -182,7 +182,7 @@ class Registers:
             self.weight[finger] = merge(self.weight[finger], 0xFFFFFFFF)
         elif name == "LOAD":
             bits = data & mask & finger_mask
-            for f in range(FINGERS):
+            for f in range(self.fingers):
                 if bits >> f & 1 and not load_pending[f]:
                     self.load_req[f] = 1
         elif name == "IRQ_STATUS":
@@ -196,19 +196,19 @@ class Registers:
 # DATAPATH
 
 class Frame:
-    def __init__(self, n, start, request):
+    def __init__(self, n, start, request, fingers):
         self.n = n
         self.F = start
         self.r, self.W, self.t = request
-        self.D = [0] * FINGERS
-        self.x = [None] * FINGERS
-        self.ready = [False] * FINGERS
-        self.yE = [(0, 0)] * FINGERS
-        self.yO = [(0, 0)] * FINGERS
-        self.yL = [(0, 0)] * FINGERS
-        self.w = [(0, 0)] * FINGERS
-        self.zO = [(0, 0)] * FINGERS
-        self.q = [(0, 0)] * FINGERS
+        self.D = [0] * fingers
+        self.x = [None] * fingers
+        self.ready = [False] * fingers
+        self.yE = [(0, 0)] * fingers
+        self.yO = [(0, 0)] * fingers
+        self.yL = [(0, 0)] * fingers
+        self.w = [(0, 0)] * fingers
+        self.zO = [(0, 0)] * fingers
+        self.q = [(0, 0)] * fingers
         self.taps = None
         self.tap_update = False
         self.combined = False
@@ -230,7 +230,8 @@ class Held:
 
 
 class Core:
-    def __init__(self):
+    def __init__(self, fingers):
+        self.fingers = fingers
         self.reset()
 
     def reset(self):
@@ -243,11 +244,11 @@ class Core:
         self.frame_count = 0
         self.frames = []
         self.cfg = Config()
-        self.da = [DA_MIN] * FINGERS
-        self.wa = [(0, 0)] * FINGERS
-        self.held = [Held() for _ in range(FINGERS)]
-        self.product = [None] * FINGERS
-        self.metric_a = [0] * FINGERS
+        self.da = [DA_MIN] * self.fingers
+        self.wa = [(0, 0)] * self.fingers
+        self.held = [Held() for _ in range(self.fingers)]
+        self.product = [None] * self.fingers
+        self.metric_a = [0] * self.fingers
         self.ba = [(0, 0)] * TAPS
         self.history = {}
         self.d_reg = (0, 0)
@@ -261,13 +262,13 @@ class Core:
         self.locked_seen = 0
         self.sticky = [0, 0]
         self.overrun_count = 0
-        self.load_ack = [0] * FINGERS
+        self.load_ack = [0] * self.fingers
         self.clr_ack = [0, 0]
 
     def finger_lock(self, cfg=None):
         cfg = cfg or self.cfg
         value = 0
-        for f in range(FINGERS):
+        for f in range(self.fingers):
             if cfg.finger_en >> f & 1 and self.metric_a[f] >= cfg.finger_level:
                 value |= 1 << f
         return value
@@ -291,7 +292,7 @@ class Core:
         # FRAME START AND REQUESTS
         started = False
         if self.waiting is not None and (self.last_start is None or self.last_start <= X - 8):
-            self.frames.append(Frame(self.frame_count, X, self.waiting))
+            self.frames.append(Frame(self.frame_count, X, self.waiting, self.fingers))
             self.frame_count += 1
             self.last_start = X
             self.waiting = None
@@ -312,27 +313,27 @@ class Core:
             for lane in range(2):
                 s = step
                 f = 2 * s + lane
-                if 0 <= s < SLOTS and f < FINGERS:
+                if 0 <= s < SLOTS and f < self.fingers:
                     self.read_points(frame, f)
                 s = step - 2
                 f = 2 * s + lane
-                if 0 <= s < SLOTS and f < FINGERS:
+                if 0 <= s < SLOTS and f < self.fingers:
                     frame.ready[f] = bool(cfg.finger_en >> f & 1) and frame.W >= (frame.D[f] >> 4) + 3
                 s = step - 5
                 f = 2 * s + lane
-                if 0 <= s < SLOTS and f < FINGERS:
+                if 0 <= s < SLOTS and f < self.fingers:
                     self.interpolate(frame, f)
                 s = step - 6
                 f = 2 * s + lane
-                if 0 <= s < SLOTS and f < FINGERS:
+                if 0 <= s < SLOTS and f < self.fingers:
                     self.weigh(frame, f)
                 s = step - 7
                 f = 2 * s + lane
-                if 0 <= s < SLOTS and f < FINGERS:
+                if 0 <= s < SLOTS and f < self.fingers:
                     self.finger_pass(frame, f, X, regs, load_req, cfg, writes)
                 s = step - 8
                 f = 2 * s + lane
-                if 0 <= s < SLOTS and f < FINGERS:
+                if 0 <= s < SLOTS and f < self.fingers:
                     self.weight_write(f, cfg, writes)
             if step == 7:
                 frame.taps = [self.tap(i) for i in range(TAPS)]
@@ -389,7 +390,7 @@ class Core:
                 setattr(self, name, item[1])
 
         # LOAD AND CLEAR HANDSHAKES
-        for f in range(FINGERS):
+        for f in range(self.fingers):
             if not load_req[f] and self.load_ack[f]:
                 self.load_ack[f] = 0
         for i in range(2):
@@ -500,7 +501,7 @@ class Core:
 
     def combine(self, frame):
         sum_i = sum_q = 0
-        for f in range(FINGERS):
+        for f in range(self.fingers):
             if frame.ready[f]:
                 sum_i += frame.zO[f][0]
                 sum_q += frame.zO[f][1]
@@ -546,14 +547,16 @@ class Core:
 # TOP LEVEL
 
 class Model:
-    def __init__(self, events, trace=False):
+    def __init__(self, events, fingers, trace=False):
+        assert fingers in FINGERS_LEGAL, "%d fingers is outside the legal 6 to 10" % fingers
+        self.fingers = fingers
         self.events = sorted(events, key=lambda event: event[0])
         self.trace_enabled = trace
         self.trace = []
         self.llrs = []
         self.reads = {}
-        self.core = Core()
-        self.regs = Registers()
+        self.core = Core(fingers)
+        self.regs = Registers(fingers)
         self.irq_trace = []
 
     def llr_out(self, edge, value):
@@ -648,7 +651,7 @@ class Model:
 
                     # A write to a pending event clear has no effect, so the handshake
                     # below wins over a write at the same edge.
-                    for f in range(FINGERS):
+                    for f in range(self.fingers):
                         if load_req[f]:
                             regs.load_req[f] = 0 if load_ack[f] else 1
                     for i in range(2):
@@ -701,7 +704,7 @@ def write_trace(model, path):
                 item["n"], item["F"], item["t"], item["r"], item["W"], item["combined"],
                 format_pair(item["z"]), format_pair(item["u"]), format_pair(item["d"]),
                 format_pair(item["e"]), llr, item["M"], item["locked"]))
-            for f in range(FINGERS):
+            for f in range(model.fingers):
                 handle.write("  f%d %d %d %s %s %s %d\n" % (
                     f, item["ready"][f], item["D"][f], format_pair(item["w"][f]),
                     format_pair(item["zO"][f]), format_pair(item["q"][f]), item["A"][f]))
@@ -711,6 +714,7 @@ def write_trace(model, path):
 def main():
     parser = argparse.ArgumentParser(description="Run a test case through the reference model.")
     parser.add_argument("case", help="case name under tests/cases or a case folder")
+    parser.add_argument("--fingers", type=int, default=6, help="finger count of the block, 6 to 10")
     parser.add_argument("--trace", action="store_true", help="write a per-symbol trace to build/model/")
     args = parser.parse_args()
 
@@ -718,7 +722,7 @@ def main():
     folder = args.case if os.path.isdir(args.case) else os.path.join(root, "tests", "cases", args.case)
     name = os.path.basename(os.path.normpath(folder))
     events = read_events(os.path.join(folder, "events.hex"))
-    model = Model(events, trace=args.trace)
+    model = Model(events, args.fingers, trace=args.trace)
     llrs, reads = model.run()
 
     failures = 0

@@ -1,6 +1,6 @@
 // Rake combiner and decision-feedback equalizer, top level.
 module rdfe #(
-  parameter int FINGERS = 8
+  parameter int FINGERS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
