@@ -77,3 +77,17 @@ eq-placed: $(SYNTH_DIR)/rdfe.v
 
 .PHONY: eq-synth eq-placed FORCE
 FORCE:
+
+# CHECK SIMULATIONS
+# Netlists run on the kit's cell models, read in place, with zero delay. Set
+# CELL_UNIT_DELAY=1 to give every flop and latch 1 ns, which a netlist with a
+# clock tree may need to keep zero-delay clock skew from racing the data.
+SC_VERILOG := $(PDK_LIBS)/sky130_fd_sc_hd/verilog
+CELL_UNIT_DELAY ?=
+HASH := \#
+SIM_GATE_MODELS = -DFUNCTIONAL -DUNIT_DELAY=$(if $(CELL_UNIT_DELAY),$(HASH)$(CELL_UNIT_DELAY)) -nospecify \
+  -v $(SC_VERILOG)/primitives.v -v $(SC_VERILOG)/sky130_fd_sc_hd.v -v tb/models/$(SRAM_NAME).v
+SIM_RTL_MODELS = -v tb/models/sky130_fd_sc_hd__sdlclkp_4.v -v tb/models/$(SRAM_NAME).v
+
+# Top, sources and log of one run, which ends with the simulator's status.
+sim_check = $(SIM_RUN) --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&1
