@@ -233,8 +233,9 @@ s+5         finger       ``yE``, ``yO``, ``yL`` registered
 s+6         finger       weight multiply, first stage
 s+7         finger       ``zO`` and ``q`` registered; update of the finger
                          from symbol ``n-1`` (delay, held points)
-s+8         weight       lane sum accumulates ``zO``; weight update from
-                         symbol ``n-1``
+s+8         weight       lane sum accumulates ``zO``; LMS product of the
+                         update from symbol ``n-1``
+s+9         weight       weight update from symbol ``n-1``
 ==========  ===========  ====================================================
 
 Both read addresses of slot ``s`` come from the same ``D``, read before
@@ -243,14 +244,14 @@ edge ``s``. The first read takes ``m-1`` and ``m`` and the second
 both banks of the branch once. Slots ``s`` and ``s+1`` use different
 branches, so every macro serves at most one read a cycle.
 
-The weight of slot ``s`` is read for the multiply before edge ``s+6``.
+The weight of slot ``s`` is read for the multiply before edge ``s+5``.
 
 The symbol side then runs at fixed edges:
 
 ==========  ===========  ====================================================
 Edge        Unit         Step
 ==========  ===========  ====================================================
-1 to 8      DFE          feedback of taps 2 to 16 summed from history,
+1 to 10     DFE          feedback of taps 2 to 16 summed from history,
                          then ``b_1 d(n-1)``, since tap 1 and ``d(n-1)``
                          are final by ``F + 6``
 12          combiner     last slot accumulated in both lanes
@@ -267,7 +268,7 @@ The delay-lock loop is the tightest loop. ``d(n)`` is registered at
 of slot ``s`` from symbol ``n`` writes ``DA`` at ``F_{n+1} + 7 + s``, and the
 next read of that slot, for symbol ``n+2``, is at ``F_{n+2} + s`` or later,
 which is at least ``F_{n+1} + 8 + s``. At ten fingers and at eight the
-margin is one cycle for the delay and five for the weight, whatever the
+margin is one cycle for the delay and three for the weight, whatever the
 spacing of the frames.
 
 Update pass
@@ -301,16 +302,19 @@ Weight LMS
 ~~~~~~~~~~
 
 With ``P = e(n) conj(yO)`` at full width (33 bits per part), registered at
-``F_{n+1} + 7 + s``, the weight is written at ``F_{n+1} + 8 + s`` as
-``WA <- sat_24(WA + (P >> WSHIFT))`` for each part.
+``F_{n+1} + 8 + s`` from operands registered at ``F_{n+1} + 7 + s``, the
+weight is written at ``F_{n+1} + 9 + s`` as
+``WA <- sat_24(WA + (P >> WSHIFT))`` for each part, with ``WSHIFT`` from the
+copy that stands before ``F_{n+1} + 8 + s``.
 
 Loads
 ~~~~~
 
 A load replaces the update of a finger in its slot: at ``F + 7 + s``
 ``DA`` takes the clamped start delay ``DELAY << 11``, the held points are
-marked unusable, and at ``F + 8 + s`` ``WA`` takes the start weight
-``WEIGHT << 8``. The finger's lock metric is cleared at the same time.
+marked unusable, and at ``F + 9 + s`` ``WA`` takes the start weight
+``WEIGHT << 8``. The finger's lock metric is cleared at ``F + 7 + s``, with
+``DA``.
 The start values are read from the register file at ``F + 7 + s``.
 
 A load is due when the AXI side has a load request pending for the

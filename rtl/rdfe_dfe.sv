@@ -154,8 +154,8 @@ module rdfe_dfe (
   logic signed [23:0] tap_q [16];
 
   // FEEDBACK SUM
-  // Pair j (taps 16-2j and 15-2j) is read at F+1+j and weighted and
-  // accumulated at F+2+j. Tap 1 with d(n-1) goes into the same sum, so the
+  // Pair j (taps 16-2j and 15-2j) is read at F+1+j, weighted at F+2+j and
+  // accumulated at F+3+j. Tap 1 with d(n-1) goes into the same sum, so the
   // cycle before u(n) only adds the lane sums and one feedback value.
   logic [2:0]         feedback_pair;
   logic [4:0]         feedback_index;
@@ -166,6 +166,8 @@ module rdfe_dfe (
   logic signed [2:0]  feedback_dec_q [2];
   logic signed [18:0] feedback_term_i [4];
   logic signed [18:0] feedback_term_q [4];
+  logic signed [18:0] feedback_weighted_i [4];
+  logic signed [18:0] feedback_weighted_q [4];
   logic signed [21:0] feedback_sum_i;
   logic signed [21:0] feedback_sum_q;
   logic signed [21:0] feedback_hold_i;
@@ -206,6 +208,11 @@ module rdfe_dfe (
     end
   end
 
+  always_ff @(posedge clk) begin
+    feedback_weighted_i <= feedback_term_i;
+    feedback_weighted_q <= feedback_term_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       feedback_sum_i  <= '0;
@@ -213,15 +220,15 @@ module rdfe_dfe (
       feedback_hold_i <= '0;
       feedback_hold_q <= '0;
     end else begin
-      if (|stage[9:2]) begin
-        feedback_sum_i <= (stage[2] ? 22'sd0 : feedback_sum_i)
-                          + 22'(feedback_term_i[0]) + 22'(feedback_term_i[1])
-                          + 22'(feedback_term_i[2]) + 22'(feedback_term_i[3]);
-        feedback_sum_q <= (stage[2] ? 22'sd0 : feedback_sum_q)
-                          + 22'(feedback_term_q[0]) + 22'(feedback_term_q[1])
-                          + 22'(feedback_term_q[2]) + 22'(feedback_term_q[3]);
+      if (|stage[10:3]) begin
+        feedback_sum_i <= (stage[3] ? 22'sd0 : feedback_sum_i)
+                          + 22'(feedback_weighted_i[0]) + 22'(feedback_weighted_i[1])
+                          + 22'(feedback_weighted_i[2]) + 22'(feedback_weighted_i[3]);
+        feedback_sum_q <= (stage[3] ? 22'sd0 : feedback_sum_q)
+                          + 22'(feedback_weighted_q[0]) + 22'(feedback_weighted_q[1])
+                          + 22'(feedback_weighted_q[2]) + 22'(feedback_weighted_q[3]);
       end
-      if (stage[10]) begin
+      if (stage[11]) begin
         feedback_hold_i <= feedback_sum_i;
         feedback_hold_q <= feedback_sum_q;
       end

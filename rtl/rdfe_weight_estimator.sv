@@ -92,7 +92,10 @@ module rdfe_weight_estimator #(
   logic signed [32:0] lms_i [2];              // P
   logic signed [32:0] lms_q [2];
   logic signed [20:0] metric_sample [2];
+  logic signed [20:0] metric_hold [2];        // A of the slot
   logic [31:0]        start_weight [2];
+  logic [1:0]         update_delay;
+  logic [1:0]         load_delay;
   logic signed [23:0] weight_next_i [2];      // LMS update of the slot, shared by the slots
   logic signed [23:0] weight_next_q [2];
   logic signed [20:0] metric_next [2];
@@ -112,6 +115,14 @@ module rdfe_weight_estimator #(
     logic signed [23:0] acc_i;
     logic signed [23:0] acc_q;
     logic signed [20:0] lock_metric;
+    logic               write_slot;           // the next edge is F+9+s
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        write_slot <= 1'b0;
+      else
+        write_slot <= frame_stage[SLOT+7];
+    end
 
     // Both gates stay open during reset so that simulation applies the clear.
     rdfe_clock_gate u_held_gate (
@@ -123,7 +134,7 @@ module rdfe_weight_estimator #(
 
     rdfe_clock_gate u_weight_gate (
       .clk         (clk),
-      .enable      (frame_stage[SLOT+7] || !rst_n),
+      .enable      (write_slot || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (weight_clk)
     );
@@ -162,10 +173,10 @@ module rdfe_weight_estimator #(
       if (!rst_n) begin
         acc_i <= '0;
         acc_q <= '0;
-      end else if (lane_load[LANE]) begin
+      end else if (load_delay[LANE]) begin
         acc_i <= {start_weight[LANE][15:0], 8'd0};
         acc_q <= {start_weight[LANE][31:16], 8'd0};
-      end else if (lane_update[LANE]) begin
+      end else if (update_delay[LANE]) begin
         acc_i <= weight_next_i[LANE];
         acc_q <= weight_next_q[LANE];
       end
@@ -186,47 +197,60 @@ module rdfe_weight_estimator #(
   for (genvar l = 0; l < 2; l++) begin : g_lane
     localparam int SLOTS = (FINGERS - l + 1) / 2;
 
-    logic signed [15:0] w_i;
-    logic signed [15:0] w_q;
-    logic signed [15:0] pass_yo_i;
-    logic signed [15:0] pass_yo_q;
+    logic signed [15:0] w_next_i;
+    logic signed [15:0] w_next_q;
     logic signed [17:0] pass_zo_i;
     logic signed [17:0] pass_zo_q;
+    logic signed [20:0] pass_metric;
+    logic signed [15:0] pass_yo_i;
+    logic signed [15:0] pass_yo_q;
     logic [31:0]        start_next;
     logic signed [23:0] pass_weight_i;
     logic signed [23:0] pass_weight_q;
-    logic signed [20:0] pass_metric;
 
     // Slot selects
+    // The weight, A and WA are read a cycle before the step that uses them.
+    // Only the slot's own update writes them, so the values are the same.
     always_comb begin
-      w_i           = '0;
-      w_q           = '0;
-      pass_yo_i     = '0;
-      pass_yo_q     = '0;
+      w_next_i      = '0;
+      w_next_q      = '0;
       pass_zo_i     = '0;
       pass_zo_q     = '0;
+      pass_metric   = '0;
+      pass_yo_i     = '0;
+      pass_yo_q     = '0;
       start_next    = '0;
       pass_weight_i = '0;
       pass_weight_q = '0;
-      pass_metric   = '0;
       for (int s = 0; s < SLOTS; s++) begin
+        if (frame_stage[s+4]) begin
+          w_next_i |= weight_i[2*s+l][23:8];
+          w_next_q |= weight_q[2*s+l][23:8];
+        end
         if (frame_stage[s+5]) begin
-          w_i       |= weight_i[2*s+l][23:8];
-          w_q       |= weight_q[2*s+l][23:8];
-          pass_yo_i |= held_yo_i[2*s+l];
-          pass_yo_q |= held_yo_q[2*s+l];
-          pass_zo_i |= held_zo_i[2*s+l];
-          pass_zo_q |= held_zo_q[2*s+l];
+          pass_zo_i   |= held_zo_i[2*s+l];
+          pass_zo_q   |= held_zo_q[2*s+l];
+          pass_metric |= metric[2*s+l];
         end
         if (frame_stage[s+6]) begin
-          start_next  |= cfg_start_weight[32*(2*s+l) +: 32];
-          pass_metric |= metric[2*s+l];
+          pass_yo_i  |= held_yo_i[2*s+l];
+          pass_yo_q  |= held_yo_q[2*s+l];
+          start_next |= cfg_start_weight[32*(2*s+l) +: 32];
         end
         if (frame_stage[s+7]) begin
           pass_weight_i |= weight_i[2*s+l];
           pass_weight_q |= weight_q[2*s+l];
         end
       end
+    end
+
+    // Weight of the slot for the multiply
+    logic signed [15:0] w_i;
+    logic signed [15:0] w_q;
+
+    always_ff @(posedge clk) begin
+      w_i <= w_next_i;
+      w_q <= w_next_q;
     end
 
     // Weight multiply, first stage
@@ -242,8 +266,6 @@ module rdfe_weight_estimator #(
     logic signed [19:0] zo_q_high;
     logic signed [19:0] q_i_high;
     logic signed [19:0] q_q_high;
-    logic signed [15:0] yo_pass_i;
-    logic signed [15:0] yo_pass_q;
 
     assign yo_i = lane_y_ontime[32*l+16 +: 16];
     assign yo_q = lane_y_ontime[32*l +: 16];
@@ -262,9 +284,8 @@ module rdfe_weight_estimator #(
       q_q_high         <= 20'(q_q_sum >>> 14);
       yo_i_delay[l]    <= yo_i;
       yo_q_delay[l]    <= yo_q;
-      yo_pass_i        <= pass_yo_i;
-      yo_pass_q        <= pass_yo_q;
       metric_sample[l] <= 21'(pass_zo_i) * 21'(dec_i) + 21'(pass_zo_q) * 21'(dec_q);
+      metric_hold[l]   <= pass_metric;
     end
 
     // Weight multiply, second stage
@@ -281,27 +302,69 @@ module rdfe_weight_estimator #(
       lane_zo_q <= zo_q_next[l];
     end
 
-    // Update pass products
+    // Update pass operands
+    logic signed [15:0] lms_err_i;
+    logic signed [15:0] lms_err_q;
+    logic signed [15:0] lms_yo_i;
+    logic signed [15:0] lms_yo_q;
+    logic [31:0]        start_pass;
+
     always_ff @(posedge clk) begin
-      lms_i[l]        <= 33'(err_i) * 33'(yo_pass_i) + 33'(err_q) * 33'(yo_pass_q);
-      lms_q[l]        <= 33'(err_q) * 33'(yo_pass_i) - 33'(err_i) * 33'(yo_pass_q);
-      start_weight[l] <= start_next;
+      lms_err_i  <= err_i;
+      lms_err_q  <= err_q;
+      lms_yo_i   <= pass_yo_i;
+      lms_yo_q   <= pass_yo_q;
+      start_pass <= start_next;
+    end
+
+    // Update pass products
+    logic signed [23:0] weight_pass_i;
+    logic signed [23:0] weight_pass_q;
+    logic [4:0]         shift_pass;
+
+    always_ff @(posedge clk) begin
+      lms_i[l]        <= 33'(lms_err_i) * 33'(lms_yo_i) + 33'(lms_err_q) * 33'(lms_yo_q);
+      lms_q[l]        <= 33'(lms_err_q) * 33'(lms_yo_i) - 33'(lms_err_i) * 33'(lms_yo_q);
+      start_weight[l] <= start_pass;
+      weight_pass_i   <= pass_weight_i;
+      weight_pass_q   <= pass_weight_q;
+      shift_pass      <= wshift;            // copy of the product edge, a new one can land before the write
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        update_delay[l] <= 1'b0;
+        load_delay[l]   <= 1'b0;
+      end else begin
+        update_delay[l] <= lane_update[l];
+        load_delay[l]   <= lane_load[l];
+      end
     end
 
     // Weight and metric updates
-    assign weight_next_i[l] = sat_24(34'(pass_weight_i) + 34'(lms_i[l] >>> wshift));
-    assign weight_next_q[l] = sat_24(34'(pass_weight_q) + 34'(lms_q[l] >>> wshift));
-    assign metric_next[l]   = 21'(22'(pass_metric) + ((22'(metric_sample[l]) - 22'(pass_metric)) >>> 4));
+    assign weight_next_i[l] = sat_24(34'(weight_pass_i) + 34'(lms_i[l] >>> shift_pass));
+    assign weight_next_q[l] = sat_24(34'(weight_pass_q) + 34'(lms_q[l] >>> shift_pass));
+    assign metric_next[l]   = 21'(22'(metric_hold[l]) + ((22'(metric_sample[l]) - 22'(metric_hold[l])) >>> 4));
 
     // Lane sum
+    logic add_next;
     logic first_slot;
     logic add_slot;
 
     always_comb begin
-      first_slot = frame_stage[7];
-      add_slot   = 1'b0;
+      add_next = 1'b0;
       for (int s = 1; s < SLOTS; s++)
-        add_slot |= frame_stage[s+7];
+        add_next |= frame_stage[s+6];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_slot <= 1'b0;
+        add_slot   <= 1'b0;
+      end else begin
+        first_slot <= frame_stage[6];
+        add_slot   <= add_next;
+      end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
