@@ -11,6 +11,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks.mk
 
 # CHECKS
 ci:
@@ -28,4 +29,4 @@ picture: $(BUILD)/pnr/place.png
 	convert $< -resize 760x -colors 8 doc/img/rdfe_place.png
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/sim
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/sim $(BUILD)/checks
