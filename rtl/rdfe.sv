@@ -331,10 +331,10 @@ module rdfe #(
   );
 
   // SYMBOL SIDE
-  logic signed [21:0] feedback_i;
-  logic signed [21:0] feedback_q;
-  logic signed [22:0] soft_sum_i;
-  logic signed [22:0] soft_sum_q;
+  logic signed [23:0] feedback_i;
+  logic signed [23:0] feedback_q;
+  logic signed [23:0] soft_sum_i;
+  logic signed [23:0] soft_sum_q;
   logic signed [15:0] soft_i;
   logic signed [15:0] soft_q;
   logic               soft_valid;

@@ -12,10 +12,10 @@ module rdfe_dfe (
   input  logic               finger_lock_any, // at least one finger locked
 
   input  logic               sym_combined,    // stable between F+12 and F+13
-  input  logic signed [22:0] soft_sum_i,      // from the combiner
-  input  logic signed [22:0] soft_sum_q,
-  output logic signed [21:0] feedback_i,      // to the combiner
-  output logic signed [21:0] feedback_q,
+  input  logic signed [23:0] soft_sum_i,      // from the combiner
+  input  logic signed [23:0] soft_sum_q,
+  output logic signed [23:0] feedback_i,      // to the combiner
+  output logic signed [23:0] feedback_q,
 
   output logic signed [15:0] soft_i,          // u(n), registered at F+13
   output logic signed [15:0] soft_q,
@@ -48,10 +48,10 @@ module rdfe_dfe (
       times_dec = single + double;
   endfunction
 
-  function automatic logic signed [15:0] sat16(input logic signed [22:0] value);
-    if (value > 23'sd32767)
+  function automatic logic signed [15:0] sat16(input logic signed [23:0] value);
+    if (value > 24'sd32767)
       sat16 = 16'sh7fff;
-    else if (value < -23'sd32768)
+    else if (value < -24'sd32768)
       sat16 = 16'sh8000;
     else
       sat16 = value[15:0];
@@ -68,14 +68,14 @@ module rdfe_dfe (
 
   // Thresholds at 0 and +-2048 are read from the upper bits of the unsaturated
   // sum, because saturation to 16 bits never moves a value across them.
-  function automatic logic signed [2:0] slice(input logic [22:11] upper,
+  function automatic logic signed [2:0] slice(input logic [23:11] upper,
                                               input logic        qam16);
     logic outer;
-    if (upper[22]) begin
-      outer = qam16 && !(&upper[21:11]);
+    if (upper[23]) begin
+      outer = qam16 && !(&upper[22:11]);
       slice = outer ? -3'sd3 : -3'sd1;
     end else begin
-      outer = qam16 && (|upper[21:11]);
+      outer = qam16 && (|upper[22:11]);
       slice = outer ? 3'sd3 : 3'sd1;
     end
   endfunction
@@ -168,10 +168,10 @@ module rdfe_dfe (
   logic signed [18:0] feedback_term_q [4];
   logic signed [18:0] feedback_weighted_i [4];
   logic signed [18:0] feedback_weighted_q [4];
-  logic signed [21:0] feedback_sum_i;
-  logic signed [21:0] feedback_sum_q;
-  logic signed [21:0] feedback_hold_i;
-  logic signed [21:0] feedback_hold_q;
+  logic signed [23:0] feedback_sum_i;          // up to 16 x 6 x 2^15, so 23 bits and sign
+  logic signed [23:0] feedback_sum_q;
+  logic signed [23:0] feedback_hold_i;
+  logic signed [23:0] feedback_hold_q;
 
   always_comb begin
     feedback_pair = '0;
@@ -221,12 +221,12 @@ module rdfe_dfe (
       feedback_hold_q <= '0;
     end else begin
       if (|stage[10:3]) begin
-        feedback_sum_i <= (stage[3] ? 22'sd0 : feedback_sum_i)
-                          + 22'(feedback_weighted_i[0]) + 22'(feedback_weighted_i[1])
-                          + 22'(feedback_weighted_i[2]) + 22'(feedback_weighted_i[3]);
-        feedback_sum_q <= (stage[3] ? 22'sd0 : feedback_sum_q)
-                          + 22'(feedback_weighted_q[0]) + 22'(feedback_weighted_q[1])
-                          + 22'(feedback_weighted_q[2]) + 22'(feedback_weighted_q[3]);
+        feedback_sum_i <= (stage[3] ? 24'sd0 : feedback_sum_i)
+                          + 24'(feedback_weighted_i[0]) + 24'(feedback_weighted_i[1])
+                          + 24'(feedback_weighted_i[2]) + 24'(feedback_weighted_i[3]);
+        feedback_sum_q <= (stage[3] ? 24'sd0 : feedback_sum_q)
+                          + 24'(feedback_weighted_q[0]) + 24'(feedback_weighted_q[1])
+                          + 24'(feedback_weighted_q[2]) + 24'(feedback_weighted_q[3]);
       end
       if (stage[11]) begin
         feedback_hold_i <= feedback_sum_i;
@@ -252,8 +252,8 @@ module rdfe_dfe (
       if (stage[13]) begin
         soft_i        <= sat16(soft_sum_i);
         soft_q        <= sat16(soft_sum_q);
-        dec_i         <= sym_combined ? slice(soft_sum_i[22:11], qam16) : 3'sd0;
-        dec_q         <= sym_combined ? slice(soft_sum_q[22:11], qam16) : 3'sd0;
+        dec_i         <= sym_combined ? slice(soft_sum_i[23:11], qam16) : 3'sd0;
+        dec_q         <= sym_combined ? slice(soft_sum_q[23:11], qam16) : 3'sd0;
         soft_combined <= sym_combined;
       end
     end
@@ -269,8 +269,8 @@ module rdfe_dfe (
     end else begin
       err_valid <= stage[14];
       if (stage[14]) begin
-        err_i      <= sat16((23'(dec_i) <<< 10) - 23'(soft_i));
-        err_q      <= sat16((23'(dec_q) <<< 10) - 23'(soft_q));
+        err_i      <= sat16((24'(dec_i) <<< 10) - 24'(soft_i));
+        err_q      <= sat16((24'(dec_q) <<< 10) - 24'(soft_q));
         err_usable <= soft_combined;
       end
     end
