@@ -177,6 +177,7 @@ class Case:
         self.silent = []
         self.air = 0
         self.notes = []
+        self.raw = []
 
     def axi_slot(self, N):
         N = max(N, self.axi_next)
@@ -212,6 +213,16 @@ class Case:
             N += spacing if isinstance(spacing, int) else spacing()
         return N
 
+    def raw_samples(self, N, count, rng, spacing=4):
+        for _ in range(count):
+            parts = rng.integers(-2047, 2048, size=8)
+            word = 0
+            for part in parts:
+                word = word << 12 | int(part) & 0xFFF
+            self.raw.append((N, word))
+            N += spacing
+        return N
+
     def align(self):
         self.air += self.air % 2
 
@@ -232,6 +243,7 @@ class Case:
     def build(self, end):
         words = self.channel.samples(np.array(self.sample_air), np.array(self.silent, dtype=bool))
         events = [[N, rm.SAMPLE, 0, word] for N, word in zip(self.sample_edges, words)]
+        events += [[N, rm.SAMPLE, 0, word] for N, word in self.raw]
         events += self.events
         events.append([end, rm.END, 0, 0])
         order = sorted(range(len(events)), key=lambda i: (events[i][0], events[i][1]))
@@ -334,6 +346,21 @@ def reset_start(case, N0=2):
     case.axi_reset(N0, 1)
     case.core_reset(N0, 1)
     return N0 + 6
+
+
+def overdrive(case, N, seed, phases):
+    """Full-scale samples, the largest start weights, no hold-off and a zero finger level, so
+    that u, e and the taps run into their limits. Each phase gives a BSHIFT and a symbol count."""
+    rng = np.random.default_rng(seed)
+    N = case.write(N, REG["DFE_HOLDOFF"], 0)
+    N = case.write(N, REG["LOCK_LEVEL"], 0x0000FFFF)
+    for f in range(FINGERS):
+        N = case.write(N, weight_reg(f), 0x7FFF7FFF)
+    N = case.write(N, REG["LOAD"], ALL_FINGERS)
+    for bshift, symbols in phases:
+        N = case.write(N, REG["GAIN"], gain(31, 15, bshift))
+        N = case.raw_samples(N, 2 * symbols, rng)
+    return N
 
 
 # CASES
@@ -600,6 +627,9 @@ def case_gaps():
     case.read(N - 400, track_reg(3))
     case.read(N - 300, REG["STATUS"], "STATUS")
     case.read(N - 200, REG["OVERRUN_COUNT"])
+
+    # overdrive at the end, slow tap steps and then fast ones
+    N = overdrive(case, N + 40, 1010, [(4, 1000), (3, 2000)])
     case.build(N + 40)
     return case, 300
 

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-SIGNOFF_ONLY=${SIGNOFF_ONLY:-lock,design,bench,mutants}
+SIGNOFF_ONLY=${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}
 passed=0
 failed=0
 failures=()
@@ -36,6 +36,7 @@ step signoff_function signoff run signoff/rdfe.toml --only "$SIGNOFF_ONLY" --out
 step place make place
 step check_floorplan make check-floorplan
 step check_floorplan_test make check-floorplan-test
+step simulation_checks make checks
 step equivalence make eq
 step signoff_early signoff run signoff/rdfe.toml --early "$BUILD/pnr/3_place.def" --out "$BUILD/signoff_early"
 

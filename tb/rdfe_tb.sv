@@ -435,8 +435,18 @@ module rdfe_tb;
   // PASS-THROUGH AND OUTPUT CHECKS
   logic [64:0] tx_driven[4];
 
+  // llr_data may change only with a pulse, or while the core reset clears it.
+  logic [23:0] llr_held = '0;
+
+  function automatic void check_llr_held();
+    if (core_high_count >= 3 && llr_valid === 1'b0 && llr_data !== llr_held)
+      fail($sformatf("llr_data changed from %06h to %06h with no llr_valid pulse", llr_held, llr_data));
+    llr_held = llr_data;
+  endfunction
+
   function automatic void observe(longint seen_edge);
     compare_pulse(seen_edge);
+    check_llr_held();
 
     if (seen_edge >= 2 && tx_out !== tx_driven[int'((seen_edge - 2) % 4)]) begin
       tx_error_count++;
@@ -1103,6 +1113,34 @@ module rdfe_tb;
     expect_read(ADDR_GAIN, {GAIN_RESET[31:24], 8'h03, GAIN_RESET[15:0]}, "byte strobe 0100 on GAIN");
     write_ok(ADDR_LOCK_LEVEL, 32'h0000_0000, 4'b0011);
     expect_read(ADDR_LOCK_LEVEL, 32'hffff0000, "byte strobes 0011 on LOCK_LEVEL");
+
+    // each strobe alone on every start delay and weight
+    for (int f = 0; f < FINGERS; f++) begin
+      logic [31:0] kept_delay;
+      logic [31:0] kept_weight;
+      logic [31:0] expected;
+      axi_read(addr_delay(f), kept_delay, response);
+      axi_read(addr_weight(f), kept_weight, response);
+      write_ok(addr_delay(f), 32'h0000_0aaa);
+      write_ok(addr_weight(f), 32'h5a5a_a5a5);
+      expected = 32'h5a5a_a5a5;
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [31:0] data = 32'h1357_9bdf ^ (32'h0101_0101 * (f + 1)) ^ (32'hff << (8 * lane));
+        logic [31:0] lane_mask = 32'hff << (8 * lane);
+        write_ok(addr_delay(f), data, 4'b0001 << lane);
+        if (lane < 2)
+          expect_read(addr_delay(f), ((32'h0000_0aaa & ~lane_mask) | (data & lane_mask)) & 32'h1fff,
+                      $sformatf("strobe %04b alone on DELAY[%0d]", 4'b0001 << lane, f));
+        else
+          expect_read(addr_delay(f), 32'h0000_0aaa, $sformatf("strobe %04b alone leaves DELAY[%0d]", 4'b0001 << lane, f));
+        write_ok(addr_delay(f), 32'h0000_0aaa);
+        write_ok(addr_weight(f), data, 4'b0001 << lane);
+        expected = (expected & ~lane_mask) | (data & lane_mask);
+        expect_read(addr_weight(f), expected, $sformatf("strobe %04b alone on WEIGHT[%0d]", 4'b0001 << lane, f));
+      end
+      write_ok(addr_delay(f), kept_delay);
+      write_ok(addr_weight(f), kept_weight);
+    end
 
     // read-only registers
     write_ok(ADDR_ID, 32'h0);
