@@ -290,6 +290,11 @@ module rdfe_tb;
     pulse_t pulse;
     logic [23:0] value;
 
+    // A netlist starts from any state, so outputs mean nothing until the
+    // first core reset has acted.
+    if (!core_reset_acted)
+      return;
+
     while (expected_pulses.size() > 0 && expected_pulses[0].edge_at < seen_edge) begin
       pulse_fail($sformatf("missing llr_valid pulse expected at edge %0d", expected_pulses[0].edge_at));
       void'(expected_pulses.pop_front());
@@ -405,7 +410,7 @@ module rdfe_tb;
       end
       core_low_count++;
       core_high_count = 0;
-      if (core_low_count >= 3)
+      if (core_low_count >= 2)
         core_reset_acted = 1'b1;
     end
 
@@ -414,14 +419,15 @@ module rdfe_tb;
     predict_edge(edge_at, sample_valid === 1'b1 && core_high_count >= 3);
 
     if (edge_at % 2 == 0) begin
+      // Low at the previous AXI edge asserts the reset just after this one.
+      if (axi_low_count >= 1)
+        axi_reset_acted = 1'b1;
       if (axi_aresetn === 1'b1) begin
         axi_high_count++;
         axi_low_count = 0;
       end else begin
         axi_low_count++;
         axi_high_count = 0;
-        if (axi_low_count >= 3)
-          axi_reset_acted = 1'b1;
       end
       axi_in_force_before = axi_in_force;
       if (axi_aresetn === 1'b1)
