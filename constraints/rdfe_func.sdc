@@ -13,6 +13,15 @@ set_clock_uncertainty -setup 0.375 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.75 [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk axi_clk}]
 
+# The two clock ports may arrive up to 100 ps apart at the block's edge, a
+# chip-level bound from the integration notes, so paths between the clocks
+# carry it on top of their own uncertainty, both ways.
+set port_skew 0.1
+set_clock_uncertainty -setup [expr {0.75 + $port_skew}] -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup [expr {0.375 + $port_skew}] -from [get_clocks axi_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold [expr {0.05 + $port_skew}] -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold [expr {0.05 + $port_skew}] -from [get_clocks axi_clk] -to [get_clocks core_clk]
+
 # MODE
 # Functional mode runs with scan shift and the reset bypass off
 set_case_analysis 0 [get_ports scan_en]
