@@ -5,7 +5,7 @@ FINGERS ?= 6
 RTL := $(shell cat rtl/files.f 2>/dev/null)
 PDK_LIBS := $(PDK_ROOT)/sky130A/libs.ref
 
-.PHONY: all ci cases-check early picture clean
+.PHONY: all ci cases-check early picture power-sources clean
 
 all: place
 
@@ -22,6 +22,16 @@ cases-check:
 
 early: $(BUILD)/pnr/3_place.odb
 	signoff run signoff/rdfe.toml --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early
+
+# POWER FEED POINTS
+# The sign-off configuration includes the feed points of the current
+# floorplan. The committed copy is checked against this one by sign-off.
+$(BUILD)/pnr/rdfe_power.toml: $(BUILD)/pnr/1_floorplan.odb
+	{ echo '# Feed points at both ends of every met5 strap, written by the floorplan stage (make power-sources)'; \
+	  echo '[power]'; cat $(BUILD)/pnr/power_sources.toml; } > $@
+
+power-sources: $(BUILD)/pnr/rdfe_power.toml
+	cp $< signoff/rdfe_power.toml
 
 # README PICTURE
 # The committed picture is the placed layout, reduced to a few colours.

@@ -130,7 +130,7 @@ The cell supplies are ``VPWR`` and ``VGND``, and the SRAM pins ``vccd1`` and
   and via4 drops them onto the vertical met4 sides of its ring.
 
 The block is fed at both ends of every met5 strap, 1 um inside the west and
-east edges (106 points a net). The floorplan stage writes these as the
+east edges (104 points a net). The floorplan stage writes these as the
 sign-off configuration's ``power.sources``.
 
 The limit is a static drop of 3% (54 mV) on each rail, with each SRAM at
@@ -193,6 +193,103 @@ Utilization after          51.0% (cells, taps and
 placement                  macros over the core)
 =========================  =========================
 
+Clock trees
+-----------
+
+After placement the layout is timed at two corners, ss_100C_1v60 for setup
+and ff_n40C_1v95 for hold. The SRAM has a typical view only, so the same
+view serves both corners with the 10% derate of the constraints.
+
+Every switching port first gets a buffer of its own at its pin. Then:
+
+* ``clk`` drives one tree that reaches every ``core_clk`` register and both
+  clock pins of every SRAM (16 pins). The 35 clock gates sit inside it, and
+  the tree is balanced across them.
+* ``axi_aclk`` drives a tree of its own, which is far shallower. Paths
+  between the two clocks are timed as ordinary paths, so clock buffers
+  (``clkbuf_4``) go in ahead of the AXI tree until its mean register arrival
+  at the slow corner is within half a stage of the core tree's. Repair
+  leaves them alone.
+
+Once the trees stand, the constraints are read again, so the port budgets
+count from the mean register arrival of each clock. Setup is then repaired
+with a margin of 50 ps and hold with a margin of 100 ps at the fast corner,
+and the cells are legalized.
+
+Repair leaves the nets of ports under case analysis alone, and ``scan_en``
+is held at 0 in functional mode. Without help, timing repair rebuilt its tree
+into leaves of 52 loads with a slew of 1.16 ns at the slow corner. Slew is
+therefore repaired with the case lifted, before and after timing repair, and
+timing is repaired once more after the second pass.
+
+Slew repair keeps a margin of 30% of each limit, which covers the step to
+sign-off's extraction at maximum RC. At 20%, one 310 um net came out at
+0.517 ns against the limit of 0.5 ns.
+
+``make clock-report`` writes the insertion delay and skew of both clocks and
+of the SRAM clock pins at both corners. The current tree has nine balance
+stages on ``axi_aclk``.
+
+=========================  ======================  ======================
+Clock pins (ns)            Slow, mean (range)      Fast, mean (range)
+=========================  ======================  ======================
+``core_clk`` registers     3.857 (3.751 to 3.927)  1.516 (1.470 to 1.568)
+``axi_clk`` registers      3.961 (3.936 to 3.970)  1.472 (1.464 to 1.490)
+SRAM ``clk0``, ``clk1``    3.869 (3.807 to 3.954)  1.525 (1.495 to 1.560)
+=========================  ======================  ======================
+
+These are late arrivals of the rising edge with wires estimated from the
+placement. The AXI tree ends 104 ps after the core tree at the slow corner
+and 44 ps before it at the fast one.
+
+The unloaded inputs ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` show as
+unconstrained endpoints once their delays count from a register's clock pin.
+The flow check after the tree allows exactly these, and stops on any other
+finding.
+
+Routing
+-------
+
+Signals route on met1 to met4 and clock trunks on met3 and met4. Global
+routing holds back 30% of met1, 25% of met2 and 10% of met3 and met4 for
+detailed routing. A reserve of 45% and 35% on met1 and met2 left some 60
+tracks over it in the dense datapath of the central band, mostly on met2.
+
+The first global route ends with no track over the reserve. The update
+after the repair on global routes leaves one track over it, on one met1 edge
+at x = 1435 um, y = 1180 um in the datapath north of the central band, with
+no edge short of real tracks, and detailed routing closes without
+violations. The router itself stops on a route that is short of tracks, and
+the stage records the tracks over the reserve.
+
+Setup and hold are repaired once more on the global routes. Antennas are
+repaired with diodes (``diode_2``) at a ratio margin of 30% before detailed
+routing, which cures the rest. The SRAM inputs carry the antenna area that
+the run-time copy of the LEF gives them, so their nets are protected too.
+Fill cells close the rows after detailed routing.
+
+The final stage writes the database, DEF and netlist, and KLayout streams the
+DEF with the platform's layer map and the kit's layouts of the cells and the
+SRAM. The DEF's pin shapes arrive on datatype 16 only and are copied to
+datatype 20, or the rule deck sees wires that stop short of them.
+
+=============================  ==============  ==============
+Figure                         After the tree  After routing
+=============================  ==============  ==============
+Setup WNS, slow                +0.654 ns       +0.634 ns
+Hold WNS, slow                 +0.372 ns       +0.448 ns
+Setup WNS, fast                +4.445 ns       +4.484 ns
+Hold WNS, fast                 +0.101 ns       +0.100 ns
+Total negative slack           0               0
+Tracks over the reserve                        0, then 1
+Router violations                              0
+Antenna violations                             0
+Utilization                    50.7%           51.0%
+=============================  ==============  ==============
+
+The routed figures come from extraction with the platform's rules.
+Utilization counts cells, taps and macros over the core, without fill.
+
 Flow checks
 -----------
 
@@ -202,7 +299,10 @@ A stage fails on any of these:
   unclocked register or a combinational loop;
 * a macro off the manufacturing grid, outside the core or overlapping another;
 * a supply net whose shapes are not all connected;
-* a placement that the legality check rejects.
+* a placement that the legality check rejects;
+* after the tree, an unconstrained endpoint other than the unloaded AXI
+  address inputs;
+* a global route without a final congestion report.
 
 ``make check-floorplan`` holds the placed layout to the targets above
 (utilization at the floorplan, the 2:1 outline, halos and mouth blockages,

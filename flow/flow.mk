@@ -94,3 +94,59 @@ check-floorplan-test: $(FLOW_DIR)/3_place.odb
 	! $(CHECK_FLOORPLAN) --placed $(FLOW_DIR)/turned_macro.def > $(FLOW_DIR)/turned_macro.out 2>&1
 	grep -q 'orientation' $(FLOW_DIR)/turned_macro.out
 	@echo "check-floorplan rejects the turned macro"
+
+# CLOCK TREE, ROUTING AND FINAL STAGES
+# The previous database is part of each stage's sum, so a placement run that
+# writes the same layout again redoes nothing.
+CTS_INPUTS := $(FLOW_DIR)/3_place.odb $(FLOW_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/corners.tcl flow/cts.tcl
+ROUTE_INPUTS := $(FLOW_DIR)/4_cts.odb $(FLOW_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/corners.tcl flow/route.tcl
+FINAL_INPUTS := $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/sram.lef $(SRAM_LIB) flow/common.tcl flow/final.tcl \
+  flow/check_macros.tcl
+
+.PHONY: cts route final clock-report
+
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/route.png
+clock-report: $(FLOW_DIR)/4_cts_clocks.rpt
+
+$(FLOW_DIR)/4_cts.sum: $(CTS_INPUTS) flow-sums
+	$(call content_sum,$(CTS_INPUTS))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.sum
+	$(call run_stage,cts,4_cts)
+
+$(FLOW_DIR)/5_route.sum: $(ROUTE_INPUTS) flow-sums
+	$(call content_sum,$(ROUTE_INPUTS))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sum
+	$(call run_stage,route,5_route)
+
+$(FLOW_DIR)/6_final.sum: $(FINAL_INPUTS) flow-sums
+	$(call content_sum,$(FINAL_INPUTS))
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sum
+	$(call run_stage,final,6_final)
+
+$(FLOW_DIR)/4_cts_clocks.rpt: $(FLOW_DIR)/4_cts.odb scripts/clock_report.tcl
+	$(FLOW_ENV) $(PNR_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/4_cts_clocks.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/4_cts_clocks.log; exit 1; }
+
+# GDS
+# The routed DEF is streamed with the platform's layer map, and the cells and
+# SRAMs are taken from the kit's layouts.
+SRAM_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
+GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/sram.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(abspath $(GDS_LEFS))" \
+	  -rd cells="$(GDS_CELLS)" -rd def=$(FLOW_DIR)/6_final.def -rd top=rdfe -rd out=$(FLOW_DIR)/6_final.tmp.gds \
+	  > $(FLOW_DIR)/6_final_gds.log 2>&1 || { tail -5 $(FLOW_DIR)/6_final_gds.log; exit 1; }
+	mv $(FLOW_DIR)/6_final.tmp.gds $@
+
+$(FLOW_DIR)/route.png: $(FLOW_DIR)/6_final.odb flow/route_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(FLOW_DIR)/sram.lef \
+	  IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_PNG=$@ \
+	  openroad -no_init -no_splash -exit flow/route_image.tcl > $(FLOW_DIR)/route_image.log 2>&1
+	test -s $@

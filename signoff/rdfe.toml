@@ -1,4 +1,4 @@
-include = "signoff/rdfe.limits.toml"
+include = ["signoff/rdfe.limits.toml", "signoff/rdfe_power.toml"]
 design = "design.json"
 patience = 3
 related_clocks = [["core_clk", "axi_clk"]]
@@ -42,3 +42,19 @@ scheme = "other"
 from = ["rst_n", "axi_aresetn"]
 modes = ["shift"]
 reason = "in test mode the synchronizers are bypassed and the tester holds both resets inactive during shift"
+
+# SRAM PIN LIMITS
+[[timing.macro_pin]]
+name = ["u_sram_b*.u_macro/addr0", "u_sram_b*.u_macro/addr1", "u_sram_b*.u_macro/wmask0"]
+reason = "the SRAM's 0.04 ns limit is the last index of its tables and no cell meets it; the SDC's design limit of 0.5 ns holds these pins"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words on word addresses, so the byte offset of both AXI addresses is not decoded"
+
+# GENERATED SETTINGS
+[[rebuilt]]
+committed = "signoff/rdfe_power.toml"
+built = "build/pnr/rdfe_power.toml"
