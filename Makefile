@@ -5,7 +5,7 @@ FINGERS ?= 6
 RTL := $(shell cat rtl/files.f 2>/dev/null)
 PDK_LIBS := $(PDK_ROOT)/sky130A/libs.ref
 
-.PHONY: all ci cases-check early picture power-sources clean
+.PHONY: all ci cases-check early signoff picture power-sources clean
 
 all: place
 
@@ -22,6 +22,17 @@ cases-check:
 
 early: $(BUILD)/pnr/3_place.odb
 	signoff run signoff/rdfe.toml --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early
+
+# SIGN-OFF
+# The whole level from the sources to GDS, the project's own checks on the
+# routed netlist, then the sign-off command.
+signoff: final
+	$(MAKE) clock-report
+	$(MAKE) check-floorplan check-floorplan-test
+	$(MAKE) checks SCAN_NETLIST=$(BUILD)/pnr/6_final.v
+	$(MAKE) check-xprop-netlist XPROP_NETLIST=$(BUILD)/synth/rdfe.v
+	$(MAKE) eq PNR_NETLIST=$(BUILD)/pnr/6_final.v
+	signoff run signoff/rdfe.toml --out $(BUILD)/signoff/rdfe
 
 # POWER FEED POINTS
 # The sign-off configuration includes the feed points of the current

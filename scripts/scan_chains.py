@@ -131,9 +131,9 @@ def forward(netlist, net, inverted):
             cell = netlist.cells[instance]
             if SCAN_FLOP.match(cell) and pin == "SCD":
                 scan_pins.append((instance, inverted))
-            elif BUFFER.match(cell) and pin == "A":
+            elif BUFFER.match(cell) and pin == "A" and "X" in netlist.pins[instance]:
                 pending.append((netlist.pins[instance]["X"], inverted))
-            elif INVERTER.match(cell) and pin == "A":
+            elif INVERTER.match(cell) and pin == "A" and "Y" in netlist.pins[instance]:
                 pending.append((netlist.pins[instance]["Y"], not inverted))
     return scan_pins, outputs
 
