@@ -1419,8 +1419,19 @@ module rdfe_tb;
   endtask
 
   // ASSERTIONS
+  // The flags are set before the edge that completes a reset, so the
+  // assertions start one edge later, when the outputs show the reset.
+  bit core_asserts_on = 1'b0;
+  bit axi_asserts_on = 1'b0;
+
+  always @(posedge clk)
+    core_asserts_on <= core_reset_acted;
+
+  always @(posedge axi_aclk)
+    axi_asserts_on <= axi_reset_acted;
+
   bit axi_checks_on;
-  assign axi_checks_on = axi_reset_acted && axi_aresetn === 1'b1 && !axi_in_force;
+  assign axi_checks_on = axi_asserts_on && axi_aresetn === 1'b1 && !axi_in_force;
 
   assert property (@(posedge axi_aclk) disable iff (!axi_checks_on)
                    s_axi_bvalid && !s_axi_bready |=> s_axi_bvalid && $stable(s_axi_bresp))
@@ -1430,25 +1441,25 @@ module rdfe_tb;
                    s_axi_rvalid && !s_axi_rready |=> s_axi_rvalid && $stable(s_axi_rdata) && $stable(s_axi_rresp))
     else fail("rvalid fell or rdata changed before the R handshake");
 
-  assert property (@(posedge axi_aclk) disable iff (!axi_reset_acted)
+  assert property (@(posedge axi_aclk) disable iff (!axi_asserts_on)
                    !$isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq}))
     else fail("AXI ready, valid or irq unknown after the AXI reset");
 
-  assert property (@(posedge axi_aclk) disable iff (!axi_reset_acted)
+  assert property (@(posedge axi_aclk) disable iff (!axi_asserts_on)
                    s_axi_bvalid |-> !$isunknown(s_axi_bresp))
     else fail("bresp unknown while bvalid");
 
-  assert property (@(posedge axi_aclk) disable iff (!axi_reset_acted)
+  assert property (@(posedge axi_aclk) disable iff (!axi_asserts_on)
                    s_axi_rvalid |-> !$isunknown({s_axi_rdata, s_axi_rresp}))
     else fail("rdata or rresp unknown while rvalid");
 
-  assert property (@(posedge clk) disable iff (!core_reset_acted) !$isunknown(llr_valid))
+  assert property (@(posedge clk) disable iff (!core_asserts_on) !$isunknown(llr_valid))
     else fail("llr_valid unknown after the core reset");
 
-  assert property (@(posedge clk) disable iff (!core_reset_acted) llr_valid |-> !$isunknown(llr_data))
+  assert property (@(posedge clk) disable iff (!core_asserts_on) llr_valid |-> !$isunknown(llr_data))
     else fail("llr_data unknown at a pulse");
 
-  assert property (@(posedge clk) disable iff (!core_reset_acted)
+  assert property (@(posedge clk) disable iff (!core_asserts_on)
                    llr_valid |-> !($past(llr_valid, 1) || $past(llr_valid, 2) || $past(llr_valid, 3) ||
                                    $past(llr_valid, 4) || $past(llr_valid, 5) || $past(llr_valid, 6) ||
                                    $past(llr_valid, 7)))
