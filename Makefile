@@ -45,9 +45,9 @@ power-sources: $(BUILD)/pnr/rdfe_power.toml
 	cp $< signoff/rdfe_power.toml
 
 # README PICTURE
-# The committed picture is the placed layout, reduced to a few colours.
-picture: $(BUILD)/pnr/place.png
-	convert $< -resize 760x -colors 8 doc/img/rdfe_place.png
+# The committed picture is the routed layout, reduced to a few colours.
+picture: $(BUILD)/pnr/route.png
+	convert $< -resize 760x -colors 16 doc/img/rdfe_route.png
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/sim $(BUILD)/checks

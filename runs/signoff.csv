@@ -1,0 +1,15 @@
+name,figure,value
+rdfe,bench_cycles_per_symbol,8
+rdfe,cell_area_um2,574420
+rdfe,core_area_um2,4.22148e+06
+rdfe,die_area_um2,4.31469e+06
+rdfe,excepted_endpoints,5258
+rdfe,exceptions,8
+rdfe,hold_slack_ns,0.092971
+rdfe,max_delays_ns,77.5
+rdfe,period_ns,12.5
+rdfe,power_mw,123.008
+rdfe,setup_slack_ns,0.311173
+rdfe,synth_cells,44610
+rdfe,timed_endpoints,29054
+rdfe,wire_length_um,2.66822e+06

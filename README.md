@@ -10,7 +10,7 @@ AXI4-Lite slave holds the configuration. The block is one flat sky130hd
 layout with eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros, at 80 MHz in the
 first revision and 83.2 MHz in the second.
 
-![Placed layout](doc/img/rdfe_place.png)
+![Routed layout](doc/img/rdfe_route.png)
 
 ## Targets and results
 
