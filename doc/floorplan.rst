@@ -5,8 +5,8 @@ The block is one flat sky130hd layout with eight
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros (479.78 x 397.5 um each) in two
 rows of four. Every size below follows from the synthesized cell area, the
 macro size and a few margins, and the floorplan script works each one out
-again from the netlist it is given. The figures quoted are those of the
-current netlist.
+again from the netlist it is given. The figures quoted are those of run
+006 (commit ``f127d73``).
 
 Outline
 -------
@@ -19,14 +19,14 @@ routed utilization of about 68% as clean on met1 to met4.
 =============================  ===============  ==========================
 Quantity                       Value            Source
 =============================  ===============  ==========================
-Standard-cell area             0.4603 mm2       synthesized netlist
+Standard-cell area             0.4164 mm2       synthesized netlist
 Macro area                     1.5257 mm2       8 x 479.78 x 397.5 um
-Core area needed               4.3174 mm2       (cells + macros) / 0.46
+Core area needed               4.2220 mm2       (cells + macros) / 0.46
 Core margin                    10.12 x 10.88 um 22 sites, 4 rows
-Die                            2970.22 x        twice as wide as high
-                               1485.12 um
-Core                           2949.98 x        whole sites and rows
-                               1463.36 um
+Die                            2937.56 x        twice as wide as high
+                               1468.80 um
+Core                           2917.32 x        whole sites and rows
+                               1447.04 um
 Utilization at the floorplan   46.0%            cells and macros over core
 =============================  ===============  ==========================
 
@@ -70,14 +70,14 @@ Item                   Width      Reason
 Channel inside a pair  60.00 um   two 10 um halos leave 40 um of rows, wide
                                   enough for taps (over 14 um) and the
                                   read-address registers
-Central gap            799.54 um  the datapath between the lanes; set to
-                                  800 um, then snapped to sites
-Edge gap               55.66 um   what remains, split evenly; it carries the
+Central gap            800.00 um  the datapath between the lanes, 800 um
+                                  on whole sites
+Edge gap               39.10 um   what remains, split evenly; it carries the
                                   ``addr0``, ``csb0`` and ``web0`` pins on
                                   the port-0 side
 =====================  =========  =========================================
 
-So 2 x 55.66 + 4 x 479.78 + 2 x 60 + 799.54 = 2949.98 um.
+So 2 x 39.10 + 4 x 479.78 + 2 x 60 + 800.00 = 2917.32 um.
 
 Across the core height the two rows take 2 x 397.5 um. The strips are about
 50 um, and each row's top edge is put 0.8 um above a multiple of 6.9 um,
@@ -88,8 +88,8 @@ which the sky130 closing notes report as routing cleanly over the SRAM pins
 Item               Height     Row top edge
 =================  =========  ================================
 South write strip  47.82 um   456.20 um = 66 x 6.9 + 0.8
-Central band       568.50 um  the rest
-North write strip  52.04 um   1422.20 um = 206 x 6.9 + 0.8
+Central band       554.70 um  the rest
+North write strip  49.52 um   1408.40 um = 204 x 6.9 + 0.8
 =================  =========  ================================
 
 Every macro lies on the manufacturing grid (5 nm) and carries a 10 um halo,
@@ -136,7 +136,7 @@ sign-off configuration's ``power.sources``.
 The limit is a static drop of 3% (54 mV) on each rail, with each SRAM at
 6 mW. A rough estimate, not an analysis: 48 mW of SRAM and about as much logic
 draw some 55 mA, or about 1 mA for each of the 53 met5 straps of a net. A
-2970 um strap of 1.6 um met5 (about 18 mOhm/um) loaded evenly and fed at both
+2938 um strap of 1.6 um met5 (about 18 mOhm/um) loaded evenly and fed at both
 ends drops I R / 8, about 7 mV, which leaves most of the budget for met4 and
 the rails.
 
@@ -179,17 +179,17 @@ to met4 once repair and the clock tree have added their cells. Placement is
 timing driven at the slow corner (ss_100C_1v60) with the functional
 constraints, followed by ``repair_design`` and detailed placement.
 
-Results of the current netlist:
+Results of run 006 (commit ``f127d73``), at placement:
 
 =========================  =========================
 Figure                     Value
 =========================  =========================
-Scan flops                 6,053 (547 in chain 7)
-Core chains                786 or 787 flops each
-Worst setup slack          +0.130 ns (core_clk)
+Scan flops                 5,709 (453 in chain 7)
+Core chains                750 or 751 flops each
+Worst setup slack          +0.388 ns (core_clk)
 Total negative slack       0
-Worst hold slack           +0.210 ns (ideal clocks)
-Utilization after          51.0% (cells, taps and
+Worst hold slack           +0.235 ns (ideal clocks)
+Utilization after          50.7% (cells, taps and
 placement                  macros over the core)
 =========================  =========================
 
@@ -227,20 +227,20 @@ sign-off's extraction at maximum RC. At 20%, one 310 um net came out at
 0.517 ns against the limit of 0.5 ns.
 
 ``make clock-report`` writes the insertion delay and skew of both clocks and
-of the SRAM clock pins at both corners. The current tree has nine balance
+of the SRAM clock pins at both corners. The tree of run 006 has five balance
 stages on ``axi_aclk``.
 
 =========================  ======================  ======================
 Clock pins (ns)            Slow, mean (range)      Fast, mean (range)
 =========================  ======================  ======================
-``core_clk`` registers     3.857 (3.751 to 3.927)  1.516 (1.470 to 1.568)
-``axi_clk`` registers      3.961 (3.936 to 3.970)  1.472 (1.464 to 1.490)
-SRAM ``clk0``, ``clk1``    3.869 (3.807 to 3.954)  1.525 (1.495 to 1.560)
+``core_clk`` registers     2.613 (2.573 to 2.654)  1.052 (1.015 to 1.089)
+``axi_clk`` registers      2.587 (2.579 to 2.594)  0.965 (0.956 to 0.983)
+SRAM ``clk0``, ``clk1``    2.604 (2.536 to 2.702)  1.064 (1.033 to 1.094)
 =========================  ======================  ======================
 
 These are late arrivals of the rising edge with wires estimated from the
-placement. The AXI tree ends 104 ps after the core tree at the slow corner
-and 44 ps before it at the fast one.
+placement, for run 006. The AXI tree ends 25 ps before the core tree at the
+slow corner and 87 ps before it at the fast one.
 
 The unloaded inputs ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` show as
 unconstrained endpoints once their delays count from a register's clock pin.
@@ -255,10 +255,9 @@ routing holds back 30% of met1, 25% of met2 and 10% of met3 and met4 for
 detailed routing. A reserve of 45% and 35% on met1 and met2 left some 60
 tracks over it in the dense datapath of the central band, mostly on met2.
 
-The first global route ends with no track over the reserve. The update
-after the repair on global routes leaves one track over it, on one met1 edge
-at x = 1435 um, y = 1180 um in the datapath north of the central band, with
-no edge short of real tracks, and detailed routing closes without
+In run 006 the first global route ends with one track over the reserve, on
+one vertical edge in the datapath of the central band, and the update after
+the repair on global routes ends with none. Detailed routing closes without
 violations. The router itself stops on a route that is short of tracks, and
 the stage records the tracks over the reserve.
 
@@ -276,18 +275,20 @@ datatype 20, or the rule deck sees wires that stop short of them.
 =============================  ==============  ==============
 Figure                         After the tree  After routing
 =============================  ==============  ==============
-Setup WNS, slow                +0.654 ns       +0.634 ns
-Hold WNS, slow                 +0.372 ns       +0.448 ns
-Setup WNS, fast                +4.445 ns       +4.484 ns
-Hold WNS, fast                 +0.101 ns       +0.100 ns
+Setup WNS, slow                +0.489 ns       +0.200 ns
+Hold WNS, slow                 +0.497 ns       +0.526 ns
+Setup WNS, fast                +4.574 ns       +4.650 ns
+Hold WNS, fast                 +0.100 ns       +0.099 ns
 Total negative slack           0               0
-Tracks over the reserve                        0, then 1
+Tracks over the reserve                        1, then 0
 Router violations                              0
 Antenna violations                             0
-Utilization                    50.7%           51.0%
+Utilization                    50.7%           50.8%
 =============================  ==============  ==============
 
-The routed figures come from extraction with the platform's rules.
+These are the flow's own figures of run 006. The routed ones come from
+extraction with the platform's rules; sign-off's own extraction gave +0.311
+ns of setup slack at the slow corner and +0.093 ns of hold at the fast one.
 Utilization counts cells, taps and macros over the core, without fill.
 
 Flow checks

@@ -7,3 +7,4 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 005,5632d0d,signoff,6,44588,0.728,0.000,0.099,0,0,4314688,51.0,first route; FAIL on structure gatesim rtl record
 006,f127d73,signoff,6,44610,0.311,0.000,0.093,0,0,4314688,50.8,whole sign-off; 29 pass; gatesim fail (bench reset edge)
 007,70f1f72,signoff,6,44610,,,,,,,,gate-level bench, bench, coverage and mutants on the run 006 netlists; all pass
+008,c59e486,signoff,6,44610,0.311,0.000,0.093,0,0,4314688,50.8,whole sign-off; SIGNOFF PASS (31 checks)
