@@ -14,37 +14,52 @@ first revision and 83.2 MHz in the second.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/`), on commit
-`eaa1385` unless the run says otherwise.
+The first revision (80 MHz) is signed off: the sign-off command gave
+`SIGNOFF PASS` in run 008, on the layout built from commit `f127d73` (RTL of
+`0ade19c`). Figures below come from that run unless the last column says
+otherwise. Paths through the SRAMs rest on their typical-only timing view
+with a 10% derate, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, first revision | 12.5 ns at ss, 1.60 V, 100 C | placement: WNS -0.034 ns, TNS -0.034 ns (estimated wires, ideal clocks) | 004 |
-| Core clock, second revision | 12.02 ns by timing ECO | not run | |
-| Hold | 50 ps uncertainty, ss and ff | placement, ss: +0.231 ns | 004 |
-| Throughput | 8 cycles per symbol | 8.0 (`FIGURE cycles_per_symbol`) | bench, workload run |
-| Cells | planned 38,000, limit 76,000 | 46,501 at six fingers | 002 |
-| Utilization at the floorplan | 46% | 45.97% | 004 |
-| Outline | 2:1, long side west to east | 2937.56 x 1468.80 um | 004 |
-| Static IR drop | 3% per rail | not run | |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; the rest not run | CI |
+| Core clock, first revision | 12.5 ns at ss, 1.60 V, 100 C, 5% OCV | setup slack +0.311 ns (ss), TNS 0 | 008 |
+| Hold | 50 ps uncertainty, ss and ff | +0.093 ns (ff), +0.486 ns (ss) | 008 |
+| Scan shift mode | 40 ns | setup +7.073 ns, hold +0.093 ns | 008 |
+| Core clock, second revision | 12.02 ns by timing ECO | not run; needs 0.47 ns, has 0.31 ns | |
+| Throughput | 8 cycles per symbol | 8.0 (`FIGURE cycles_per_symbol`) | 008, workload run |
+| Cells | planned 38,000, limit 76,000 | 44,610 at six fingers | 008 |
+| Utilization at the floorplan | 46% | 46.0% | 006 |
+| Outline | 2:1, long side west to east | 2937.56 x 1468.80 um | 008 |
+| Static IR drop | 3% per rail, SRAMs at 6 mW | 0.38% (6.9 mV) | 008 |
+| Power (workload) | none | 123.0 mW | 008 |
+| DRC, LVS | clean | 0 markers, clean (SRAMs as black boxes) | 008 |
+| Scan | 8 chains, full scan | 750 to 751 flops (core), 453 (AXI), all shift true at 25 MHz | `make checks` on the routed netlist |
 
 ## Status
 
 Closed:
 
 - Specification, interface, design review, reference model and generated
-  cases.
-- RTL of every unit, with the bench passing all twelve runs against the model.
-- Constraints for both modes, synthesis, floorplan, power grid, scan
-  insertion and placement at full size.
+  cases; RTL of every unit, with the bench passing all twelve runs on the RTL
+  and on both netlists.
+- Constraints for both modes, synthesis, floorplan, power grid, scan,
+  clock trees, routing and GDS at full size.
+- The first revision at 80 MHz: `SIGNOFF PASS`, and the project's own scan
+  shift, reset and floorplan checks pass.
+
+RTL freeze: the RTL is frozen at commit `0ade19c`. The block is flat, so
+flat timing across levels does not arise.
 
 Open:
 
-- Clock trees, routing, GDS and a whole sign-off run.
-- The second revision (timing ECO to 83.2 MHz).
-
-The RTL is not frozen yet.
+- The second revision at 83.2 MHz. Its timing ECO on the routed database,
+  the ECO sign-off configuration and the equivalence proof of each round are
+  not written yet.
+- The cell count is 17% above the plan's 38,000 at the smallest legal
+  finger count (run records 001 and 002).
+- Weaknesses found and not closed: one mutant survives because it cannot
+  reach an output (run record 007), and 485 compare points of
+  the RTL check rest on random cycles.
 
 ## Building and testing
 
@@ -55,10 +70,14 @@ The test command is
 It checks that the cases match the model, runs the sign-off command on the
 design description, bench, coverage and mutants, synthesizes and places the
 block with its flow checks, holds the placed design to the floorplan and scan
-targets, proves the placed netlist equal to the RTL and runs the sign-off
-command's early checks on the placed DEF. It prints `N passed, N failed`.
+targets, runs the scan shift and reset simulations, proves the placed netlist
+equal to the RTL and runs the sign-off command's early checks on the placed
+DEF. It prints `N passed, N failed`.
 
-`make place` builds the layout through detailed placement in `build/`. The
+`make place` builds the layout through detailed placement in `build/`, and
+`make final` to GDS. `make signoff` rebuilds the whole level from a clean
+checkout, runs the project's own checks on the routed netlist and then the
+whole sign-off run. The
 tools that each step needs, and their versions, are listed in
 `tools/README.rst`. The sign-off command `signoff` must be installed; it is
 the project's sign-off and only its `SIGNOFF PASS` counts as signed off.
