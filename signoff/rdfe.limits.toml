@@ -93,3 +93,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_symbol"   # FIGURE cycles_per_symbol, workload run
 max = 8.0
+
+# OUTLINE
+# 2:1 die from 46% starting utilization, at the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+min = 4310000.0
+max = 4315000.0
