@@ -12,6 +12,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include eco/eco.mk
 
 # CHECKS
 ci:

@@ -114,7 +114,10 @@ def parse_section(layout, section, body):
             }
         elif section == "NETS":
             name = words[1]
-            connections = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+            # A routed net lists its wires after the first '+', with points
+            # in the same brackets as its connections.
+            head = " ".join(words).split(" + ")[0]
+            connections = re.findall(r"\( (\S+) (\S+) \)", head)
             layout["nets"][name] = connections
             layout["net_layers"][name] = set(re.findall(r"(?:ROUTED|NEW) (\w+)", " ".join(words)))
         elif section == "BLOCKAGES":
@@ -253,7 +256,7 @@ def check_layers(report, layout, flow_dir):
     wrong = [f"{p}: {v}" for p, v in settings if v != "met1-met4"]
     report.check(settings and not wrong, "signal routing layers met1 to met4 in the flow",
                  "; ".join(wrong) or f"{len(settings)} settings")
-    high = [n for n, layers in layout["net_layers"].items() if layers - SIGNAL_LAYERS]
+    high = [n for n, layers in layout["net_layers"].items() if layers - SIGNAL_LAYERS - {"li1"}]
     report.check(not high, "no signal wire above met4", ", ".join(high[:5]))
 
 
