@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
+include flow/views.mk
 
 # CHECKS
 ci:
@@ -25,15 +26,20 @@ early: $(BUILD)/pnr/3_place.odb
 	signoff run signoff/rdfe.toml --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early
 
 # SIGN-OFF
-# The whole level from the sources to GDS, the project's own checks on the
-# routed netlist, then the sign-off command.
-signoff: final
+# Both revisions from the sources: the first to GDS, the ECO rounds of the
+# second and its GDS, the project's own checks and the hand-off views of
+# each, then one whole sign-off run for each revision, one after the other.
+signoff: final eco $(BUILD)/pnr/rdfe_power.toml
 	$(MAKE) clock-report
 	$(MAKE) check-floorplan check-floorplan-test
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/pnr/6_final.v
 	$(MAKE) check-xprop-netlist XPROP_NETLIST=$(BUILD)/synth/rdfe.v
 	$(MAKE) eq PNR_NETLIST=$(BUILD)/pnr/6_final.v
+	$(MAKE) eco-eq eco-checks
+	$(MAKE) views views-readback REV=base
+	$(MAKE) views views-readback REV=eco
 	signoff run signoff/rdfe.toml --out $(BUILD)/signoff/rdfe
+	signoff run signoff/rdfe_eco.toml --out $(BUILD)/signoff/rdfe_eco
 
 # POWER FEED POINTS
 # The sign-off configuration includes the feed points of the current
