@@ -1,10 +1,11 @@
 Runs
 ====
 
-``runs.csv`` holds one row for every run that decided something, and each
-such run has a short record beside it. ``signoff.csv`` holds the figures of
-the last whole sign-off run, which the sign-off command compares later runs
-against.
+``runs.csv`` holds one row for every run that decided something, each with
+a number of its own, and each such run has a short record beside it. A run
+folded into another run's record says so in its note. ``signoff.csv`` holds the figures of
+the last whole sign-off run of each revision (``rdfe`` and ``rdfe_eco``),
+which the sign-off command compares later runs against.
 
 Columns of ``runs.csv``:
 
@@ -13,7 +14,8 @@ Column             Meaning
 =================  ============================================================
 run                number of the record
 commit             commit the run was built from
-stage              last stage reached (synthesis, placement, signoff)
+stage              last stage reached (synthesis, placement, eco, views,
+                   signoff)
 fingers            ``FINGERS`` of the run
 cells              synthesized cells, buffers and ties included
 wns_ns, tns_ns     setup slack and total negative slack at ss_100C_1v60
@@ -29,3 +31,7 @@ Placement rows are timed with estimated wires and ideal clocks. Routed rows
 use the sign-off command's extraction and propagated clocks. Figures that
 involve the SRAMs rest on their typical-only timing view with a 10% derate,
 so they are estimates.
+
+ECO rows time the round's database with the ECO's own OpenRCX extraction
+and one corner a session, which agreed with the sign-off command within
+2 ps on the base and on round 2.

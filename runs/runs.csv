@@ -1,10 +1,17 @@
 run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,note
 001,eaa1385,synthesis,8,48354,,,,,,1966899,,first full-size synthesis; 5694 registers
 002,eaa1385,synthesis,7,48238,,,,,,1956097,,finger count sweep
-002,eaa1385,synthesis,6,46501,,,,,,1940409,,finger count sweep; chosen
 003,eaa1385,placement,8,48354,0.200,0.000,0.335,,,4363117,50,die 2954.12 x 1476.96 um; 46.07% at the floorplan
 004,eaa1385,placement,6,46501,-0.034,-0.034,0.231,,,4314688,50,die 2937.56 x 1468.80 um; 45.97% at the floorplan
 005,5632d0d,signoff,6,44588,0.728,0.000,0.099,0,0,4314688,51.0,first route; FAIL on structure gatesim rtl record
 006,f127d73,signoff,6,44610,0.311,0.000,0.093,0,0,4314688,50.8,whole sign-off; 29 pass; gatesim fail (bench reset edge)
 007,70f1f72,signoff,6,44610,,,,,,,,gate-level bench, bench, coverage and mutants on the run 006 netlists; all pass
 008,c59e486,signoff,6,44610,0.311,0.000,0.093,0,0,4314688,50.8,whole sign-off; SIGNOFF PASS (31 checks)
+009,eaa1385,synthesis,6,46501,,,,,,1940409,,finger count sweep; chosen; synthesized beside run 002 and folded into record 001; numbered 009 after the fact
+010,0bc4b88,signoff,6,44610,,,,,,4314688,50.8,first revision rebuilt; lock placement goals bench pass; die area goal met
+011,c86e0e6,signoff,6,44610,-0.170,-0.724,0.093,0,0,4314688,50.8,second revision start: base timed at 12.019 ns; 15 endpoints fail
+012,c86e0e6,eco,6,44610,-0.018,-0.029,0.093,0,0,4314688,50.8,ECO round 1 sizing; own timing; 59 cells resized
+013,c86e0e6,eco,6,44610,0.046,0.000,0.093,0,0,4314688,50.8,ECO round 2 sizing; own timing; 91 cells resized against the base
+014,c86e0e6,signoff,6,44610,0.047,0.000,0.093,0,0,4314688,50.8,second revision timing and frozen groups on round 2; folded into record 013
+015,c86e0e6,signoff,6,44610,0.047,0.000,0.093,0,0,4314688,50.8,second revision whole sign-off; SIGNOFF PASS (31 checks)
+016,cd3a6df,views,6,44610,,,,,,,,hand-off views of both revisions read back; largest port difference 3.2 ps

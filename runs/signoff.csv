@@ -13,3 +13,17 @@ rdfe,setup_slack_ns,0.311173
 rdfe,synth_cells,44610
 rdfe,timed_endpoints,29054
 rdfe,wire_length_um,2.66822e+06
+rdfe_eco,bench_cycles_per_symbol,8
+rdfe_eco,cell_area_um2,574715
+rdfe_eco,core_area_um2,4.22148e+06
+rdfe_eco,die_area_um2,4.31469e+06
+rdfe_eco,excepted_endpoints,5258
+rdfe_eco,exceptions,8
+rdfe_eco,hold_slack_ns,0.092982
+rdfe_eco,max_delays_ns,76.057
+rdfe_eco,period_ns,12.019
+rdfe_eco,power_mw,126.016
+rdfe_eco,setup_slack_ns,0.047056
+rdfe_eco,synth_cells,44610
+rdfe_eco,timed_endpoints,29054
+rdfe_eco,wire_length_um,2.66856e+06
