@@ -1,0 +1,274 @@
+Coimbra-RDFE integration
+========================
+
+Coimbra-RDFE is one flat sky130hd block (``rdfe``), 2937.56 x 1468.80 um,
+with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. It comes in
+two revisions. The first runs ``core_clk`` at 80 MHz and was signed off in
+run 008. The second runs it at 83.2 MHz and was made from the routed first
+revision by a timing ECO that only resizes cells. To the chip the two differ
+only in the clock period, because pins, outline, power grid and clock tree
+are the same in both. Ports and registers are described in the interface
+document (*Coimbra-RDFE interface*).
+
+Hand-off views
+--------------
+
+We build the views from the routed layout with ``make views REV=base`` for
+the first revision and ``make views REV=eco`` for the second. They go to
+``build/views/base`` and ``build/views/eco`` and are not committed. The
+target also checks the abstract and both sets of mode constraints, and each
+check must reject a broken copy.
+
+=============  ======================================  =====================================
+View           Files                                   Note
+=============  ======================================  =====================================
+Layout         ``rdfe.gds``                            cells and SRAMs merged in
+Abstract       ``rdfe.lef``                            layers blocked over the die, supply
+                                                       pins on met5
+Timing models  ``rdfe_ss_100C_1v60.lib``,              functional mode, each with the
+               ``rdfe_tt_025C_1v80.lib``,              parasitics of its corner
+               ``rdfe_ff_n40C_1v95.lib``
+Netlist        ``rdfe.v``                              routed, with the scan chains
+Parasitics     ``rdfe_max.spef``, ``rdfe_nom.spef``,   maximum RC for ss, nominal for tt,
+               ``rdfe_min.spef``                       minimum for ff
+Constraints    ``rdfe_func.sdc``, ``rdfe_shift.sdc``   stand-alone, no sourced files
+=============  ======================================  =====================================
+
+The timing models are written without a driving cell on the inputs, so the
+top's drivers are timed into them. They hold the block's 5% derates in their
+setup and hold checks but not in their clock-to-output delays, so the top
+must derate the block's arcs as it derates its own cells. In the stand-alone constraints the port
+budgets count from a reference register, the one nearest the mean clock
+arrival at both the slow and the fast corner. ``make views-readback`` builds
+a top that holds one block from the abstract and the models, and compares its
+port slacks at ss and ff with those of the flat block.
+
+Clocks
+------
+
+``core_clk`` enters at ``clk`` on the south edge and ``axi_clk`` at
+``axi_aclk`` on the north edge. ``axi_aclk`` is ``clk`` divided by two
+outside the block and in phase with it, so it rises with every second rising
+edge of ``clk``. Paths between the two clocks are ordinary timed paths with
+no synchronizer.
+
+================  ============  ==============  ===============  ===============
+Clock             Port          First revision  Second revision  Uncertainty
+================  ============  ==============  ===============  ===============
+``core_clk``      ``clk``       12.5 ns         12.019 ns        setup 0.375 ns,
+                                                                 hold 0.05 ns
+``axi_clk``       ``axi_aclk``  25.0 ns         24.038 ns        setup 0.75 ns,
+                                                                 hold 0.05 ns
+Both, scan shift  both          40.0 ns         40.0 ns          setup 1.2 ns,
+                                                                 hold 0.05 ns
+================  ============  ==============  ===============  ===============
+
+The chip must bring the rising edges of ``clk`` and ``axi_aclk`` to the
+block's pins within 100 ps of each other, in either order. The two ports sit
+on opposite edges and are fed by separate branches of the chip's clock. A
+skew of 150 ps breaks hold on paths between the clocks while the block's
+timing stays clean (*Coimbra-RDFE design review*, S2), and such a hold miss
+cannot be repaired by slowing the clock. The SDC of both modes and both
+revisions adds the 100 ps to the setup and hold uncertainty of the paths
+from ``core_clk`` to ``axi_clk`` and back, so the block closes for any skew
+inside the bound.
+
+Inside the block, the sign-off of run 006 (the layout that run 008 signed
+off) gives a clock latency of 2.564 ns and a skew of 0.248 ns at the slow
+corner, with a clock slew of 98 ps. Timed with wires estimated from the
+placement, the same trees give these mean arrivals at the registers
+(*Coimbra-RDFE floorplan and clocking*, Clock trees).
+
+=====================  =======  =======
+Mean register arrival  ss (ns)  ff (ns)
+=====================  =======  =======
+``core_clk``           2.613    1.052
+``axi_clk``            2.587    0.965
+=====================  =======  =======
+
+Resets
+------
+
+``rst_n`` resets the ``core_clk`` domain and ``axi_aresetn`` the
+``axi_clk`` domain. Both are active low and may change at any time. Each
+passes a two-stage synchronizer in its own clock domain, so the internal
+reset is asserted and released only on that clock's edges. Both clocks must
+run while either reset is asserted. The edges at which a reset takes effect
+are listed in the interface document (*Coimbra-RDFE interface*, Reset
+timing).
+
+* A core reset alone stops the datapath and clears finger state, taps,
+  decision history, metrics, counters and sticky events. The register file
+  keeps its contents and takes writes, ``STATUS`` bit 1 reads 1, and pending
+  loads stay pending. After the reset each finger reloads from its
+  ``DELAY`` and ``WEIGHT`` registers before it combines.
+* An AXI reset alone returns the register file to its reset values and drops
+  pending load and clear requests. The datapath keeps running and takes the
+  reset configuration at the next frame start. With ``FINGER_EN`` at 0 no
+  symbol is combined, and ``llr_valid`` stays low until the host writes the
+  configuration again.
+
+No port takes a transfer while the logic behind it is in reset. Samples are
+taken only while the core is out of reset. The AXI ready and valid outputs
+and ``irq`` are 0 from the second ``axi_aclk`` edge after ``axi_aresetn``
+falls, and the first AW, W or AR handshake after the release is at edge E3.
+The SDC bounds the path from a reset pin to one period of its clock and
+leaves out its hold check.
+
+In ``test_mode`` both synchronizers are bypassed and the pins reach the
+asynchronous clears directly. In ``func`` mode ``scan_en`` and
+``test_mode`` must be held at 0.
+
+Port budgets
+------------
+
+A budget is the share of the clock period that the chip may use outside the
+block. For an input it is the latest arrival at the port, and for an output
+the time that the chip needs after the port before the next edge. Budgets
+count from the mean arrival of the clock at the block's registers, not from
+the edge at the clock port, and all minimum delays are 0. The inputs are
+timed with a ``sky130_fd_sc_hd__buf_4`` driver and the outputs with a load
+of 10 fF. The figures in ns are computed as the percentage times the period
+and rounded to 1 ps.
+
+=============================  ===  ========  ======  ===============  ================
+Ports                          Dir  Clock     Budget  First rev. (ns)  Second rev. (ns)
+=============================  ===  ========  ======  ===============  ================
+``sample_data``,               in   core_clk  40%     5.000            4.808
+``sample_valid``
+``tx_in``                      in   core_clk  50%     6.250            6.010
+``llr_data``, ``llr_valid``    out  core_clk  45%     5.625            5.409
+``tx_out``                     out  core_clk  50%     6.250            6.010
+``s_axi_*`` inputs             in   axi_clk   50%     12.500           12.019
+``s_axi_*`` outputs, ``irq``   out  axi_clk   50%     12.500           12.019
+``scan_en``, ``test_mode``,    in   core_clk  50%     6.250            6.010
+``scan_in``
+``scan_out``                   out  core_clk  50%     6.250            6.010
+``rst_n``                      in   core_clk  50%     6.250            6.010
+``axi_aresetn``                in   axi_clk   50%     12.500           12.019
+=============================  ===  ========  ======  ===============  ================
+
+In scan shift all ports have 50% of 40 ns, which is 20.000 ns. The byte
+offsets ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` are not read inside
+the block, because the registers are 32-bit words.
+
+Transmit pass-through
+---------------------
+
+``tx_out`` is ``tx_in`` two ``clk`` edges later, through two register
+stages that the top must count in the modulator's transmit latency. The bus
+enters on the west edge and leaves on the east edge. The stages have no
+reset and keep running through a core reset, so ``tx_out`` is defined two
+edges after ``tx_in`` is.
+
+Power
+-----
+
+The block has one supply pair, ``VPWR`` and ``VGND``, and the SRAM pins
+``vccd1`` and ``vssd1`` join them. The met5 straps, 1.6 um wide at a pitch
+of 27.6 um, run across the whole die to the west and east edges, and they
+are the supply pins of the abstract. The chip must feed both ends of each
+met5 strap of both nets, 1 um inside the west and east edges, which gives
+104 feed points a net. The sign-off drop analysis assumes these feeds.
+
+The static drop inside the block is 0.38% (6.9 mV) on each rail against the
+3% limit at 80 MHz (run 008), and 0.39% (7.1 mV) at 83.2 MHz (run 015). The
+remaining 2.61% (3% less 0.39%) is left to the chip's grid up to the feed
+points. The drop analysis takes each SRAM at a fixed 6 mW, the figure of
+the sign-off limits.
+
+The power on the workload run is 123.0 mW at 80 MHz (run 008) and 126.0 mW
+at 83.2 MHz (run 015). At 80 MHz the power analysis puts 72.7 mW in the
+SRAMs (run 006). That is more than the 48 mW that the drop analysis assumes
+for the eight macros together.
+
+Scan
+----
+
+All 5,709 flip-flops are scan flops on eight chains stitched by location.
+No chain crosses between the clocks, and none carries a lock-up latch.
+
+=======  ============  ===============
+Chain    Clock         Flops
+=======  ============  ===============
+0 to 6   ``core_clk``  750 or 751 each
+7        ``axi_clk``   453
+=======  ============  ===============
+
+``scan_in[i]`` feeds the first flop of chain ``i`` and the last flop drives
+``scan_out[i]``. Chain 7 holds the register file and the AXI reset
+synchronizer. A chain that would end on the first stage of a reset
+synchronizer has its last two flops swapped, because that stage is the one
+that can go metastable.
+
+For shift the tester drives ``clk`` and ``axi_aclk`` at 25 MHz (40 ns) in
+phase and holds ``scan_en`` and ``test_mode`` at 1 and both reset pins high.
+``scan_en`` also opens the clock gates. The shift-mode SDC holds ``scan_en``
+and ``test_mode`` at 1 by case analysis, and the functional SDC holds both
+at 0. Shift closes with +7.073 ns of setup and +0.093 ns of hold slack
+(run 008), and the project's scan shift check passes on the routed netlist.
+
+Limits of the timing figures
+----------------------------
+
+The SRAM has a typical-only timing view (TT, 1.8 V, 25 C). It is used at all
+corners with a derate of 10% on its delays, in the block's sign-off and in
+the timing models alike, so any timing figure on a path through an SRAM is
+an estimate. The SRAMs are black boxes to the block's DRC and LVS, and metal
+density was not checked (run 008). The chip-level checks must therefore
+include the SRAM layouts.
+
+Equivalence and unknown values
+------------------------------
+
+The equivalence check compares each netlist with the frozen RTL, with scan
+shift held off. For the second revision it runs on the netlist of each
+sizing round. The reference that the check builds from the RTL holds unknown
+values in two kinds of select, and the check lets the netlist take any value
+there.
+
+* Parallel selects with an unknown default. An if and else-if pair whose
+  conditions exclude each other becomes a parallel select, and its default
+  arm (neither condition true) is a constant unknown. The register's hold
+  covers that case. These are the AXI ready flags (``s_axi_awready``,
+  ``s_axi_wready``, ``s_axi_arready``), the load and clear requests of
+  ``rdfe_axi_regs``, the frame gap counter of ``rdfe_sample_writer`` and
+  the delay accumulators of ``rdfe_finger_engine``.
+* Index guards on the tap bank of ``rdfe_dfe``. The feedback read and the
+  update pass select ``tap_i`` and ``tap_q`` with
+  ``15 - 2 * feedback_pair - side`` and ``15 - 2 * pass_pair - side``. The
+  index is 32 bits wide against a bank of 16 entries, so the reference
+  gives an unknown for an index out of range. Both pair numbers are at most
+  7, so the index always lies between 0 and 15.
+
+The four-state reset run is the evidence that no control output is unknown
+after reset. It runs on the RTL, on the synthesized netlist and on the final
+netlist of the second revision. It fails when ``llr_valid`` is unknown after
+the core reset has acted, or when an AXI ready, valid or response output or
+``irq`` is unknown after the AXI reset has acted.
+
+Differences between the revisions
+---------------------------------
+
+=========================  ======================  ======================
+Item                       First revision          Second revision
+=========================  ======================  ======================
+``core_clk`` period        12.5 ns (80 MHz)        12.019 ns (83.2 MHz)
+``axi_clk`` period         25.0 ns                 24.038 ns
+Clock uncertainty          as in the clock table   unchanged
+Clock-port skew bound      100 ps                  unchanged
+Port budgets               as in the budget table  same percentages
+Scan shift                 40 ns                   unchanged
+Cells                      as routed               cells on failing paths
+                                                   resized, none added
+Pins, outline, power       as routed               equal
+grid, clock tree, macros
+Setup slack at ss          +0.311 ns               +0.047 ns
+Hold slack at ff           +0.093 ns               +0.093 ns
+Power on the workload      123.0 mW                126.0 mW
+Static drop                0.38%                   0.39%
+Sign-off                   run 008                 run 015
+=========================  ======================  ======================
+
+The shorter period costs 0.47 ns on core paths and 0.93 ns on ``axi_clk``
+paths (*Coimbra-RDFE design review*, R11).
