@@ -52,9 +52,15 @@ power-sources: $(BUILD)/pnr/rdfe_power.toml
 	cp $< signoff/rdfe_power.toml
 
 # README PICTURE
-# The committed picture is the routed layout, reduced to a few colours.
-picture: $(BUILD)/pnr/route.png
-	convert $< -resize 760x -colors 16 doc/img/rdfe_route.png
+# The committed picture is the second revision's layout without wires: the
+# SRAMs, the cells coloured by unit and the pins, reduced to a few colours.
+$(ECO_DIR)/overview.png: $(ECO_DIR)/final.odb flow/overview_image.py
+	klayout -zz -r flow/overview_image.py -rd lefs="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/sram.lef" \
+	  -rd def=$(ECO_DIR)/final.def -rd out=$@ > $(ECO_DIR)/overview.log 2>&1 || { tail -5 $(ECO_DIR)/overview.log; exit 1; }
+	test -s $@
+
+picture: $(ECO_DIR)/overview.png
+	convert $< -resize 760x -colors 32 doc/img/rdfe_overview.png
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/sim $(BUILD)/checks

@@ -10,30 +10,39 @@ AXI4-Lite slave holds the configuration. The block is one flat sky130hd
 layout with eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros, at 80 MHz in the
 first revision and 83.2 MHz in the second.
 
-![Routed layout](doc/img/rdfe_route.png)
+![Layout of the second revision without wires](doc/img/rdfe_overview.png)
+
+The eight SRAMs (lilac) stand in two rows of four. Between them lie the DFE
+(red), the weight estimator (green), the finger engine (blue), the sample
+reader (orange) beside the SRAM columns, the register file (cyan), and the
+sample writer (purple) along the south edge and beside the SRAMs. Pins are
+yellow. Cells between
+registers are coloured by the unit of most of their neighbours.
 
 ## Targets and results
 
-The first revision (80 MHz) is signed off: the sign-off command gave
+Both revisions are signed off. The first revision (80 MHz) gave
 `SIGNOFF PASS` in run 008, on the layout built from commit `f127d73` (RTL of
-`0ade19c`). Figures below come from that run unless the last column says
-otherwise. Paths through the SRAMs rest on their typical-only timing view
-with a 10% derate, so those figures are estimates.
+`0ade19c`). The second revision (83.2 MHz) is that routed layout after two
+timing ECO rounds that resize 91 cells, and gave `SIGNOFF PASS` in run 015,
+from commit `c86e0e6`. Paths through the SRAMs rest on their typical-only
+timing view with a 10% derate, so those figures are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, first revision | 12.5 ns at ss, 1.60 V, 100 C, 5% OCV | setup slack +0.311 ns (ss), TNS 0 | 008 |
-| Hold | 50 ps uncertainty, ss and ff | +0.093 ns (ff), +0.486 ns (ss) | 008 |
-| Scan shift mode | 40 ns | setup +7.073 ns, hold +0.093 ns | 008 |
-| Core clock, second revision | 12.02 ns by timing ECO | not run; needs 0.47 ns, has 0.31 ns | |
-| Throughput | 8 cycles per symbol | 8.0 (`FIGURE cycles_per_symbol`) | 008, workload run |
-| Cells | planned 38,000, limit 76,000 | 44,610 at six fingers | 008 |
-| Utilization at the floorplan | 46% | 46.0% | 006 |
-| Outline | 2:1, long side west to east | 2937.56 x 1468.80 um | 008 |
-| Static IR drop | 3% per rail, SRAMs at 6 mW | 0.38% (6.9 mV) | 008 |
-| Power (workload) | none | 123.0 mW | 008 |
-| DRC, LVS | clean | 0 markers, clean (SRAMs as black boxes) | 008 |
-| Scan | 8 chains, full scan | 750 to 751 flops (core), 453 (AXI), all shift true at 25 MHz | `make checks` on the routed netlist |
+| Target | Specification | First revision, 80 MHz | Run | Second revision, 83.2 MHz | Run |
+|---|---|---|---|---|---|
+| Core clock | 12.5 ns, then 12.019 ns, at ss, 1.60 V, 100 C, 5% OCV | setup +0.311 ns, TNS 0 | 008 | setup +0.047 ns, TNS 0 | 015 |
+| Hold | 50 ps uncertainty, ss and ff | +0.093 ns (ff), +0.486 ns (ss) | 008 | +0.093 ns (ff) | 015 |
+| Scan shift mode | 40 ns | setup +7.073 ns, hold +0.093 ns | 008 | same | 015 |
+| Late change | by timing ECO, at most 3% of cells disturbed | | | 91 of 63,289 cells resized (0.14%), none added | 013, 015 |
+| Throughput | 8 cycles per symbol | 8.0 (`FIGURE cycles_per_symbol`) | 008 | 8.0 | 015 |
+| Cells | planned 38,000, limit 76,000 | 44,610 at six fingers | 008 | 44,610 | 015 |
+| Utilization at the floorplan | 46% | 46.0% | 006 | same layout | |
+| Outline | 2:1, die area 4,310,000 to 4,315,000 um² | 2937.56 x 1468.80 um, 4,314,688 um² | 010 | same | 015 |
+| Static IR drop | 3% per rail, SRAMs at 6 mW | 0.38% (6.9 mV) | 008 | 0.39% (7.1 mV) | 015 |
+| Power (workload) | none | 123.0 mW | 008 | 126.0 mW | 015 |
+| DRC, LVS | clean | 0 markers, clean (SRAMs as black boxes) | 008 | same | 015 |
+| Scan | 8 chains, full scan | 750 to 751 flops (core), 453 (AXI), all shift true at 25 MHz | `make checks` | same, `make eco-checks` | |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back within 3.2 ps | 016 | built, read back within 3.2 ps | 016 |
 
 ## Status
 
@@ -44,22 +53,33 @@ Closed:
   and on both netlists.
 - Constraints for both modes, synthesis, floorplan, power grid, scan,
   clock trees, routing and GDS at full size.
-- The first revision at 80 MHz: `SIGNOFF PASS`, and the project's own scan
-  shift, reset and floorplan checks pass.
+- The first revision at 80 MHz: `SIGNOFF PASS` (run 008), and the project's
+  own scan shift, reset and floorplan checks pass.
+- The second revision at 83.2 MHz: two sizing rounds on the routed first
+  revision, each netlist proved equal to the RTL, `SIGNOFF PASS` (run 015)
+  with the frozen check of pins, outline, clock tree, logic and met5, and the
+  own checks (scan shift, reset, floorplan, grid below met5) on its netlist
+  and DEF. The rounds and their figures are in `doc/eco.rst`. The timing ECO
+  changes no RTL and no test, so `eco/` holds no patch.
+- Hand-off views of both revisions (`make views REV=base|eco`), read back
+  against the flat block, and integration notes in `doc/integration.rst`.
 
 RTL freeze: the RTL is frozen at commit `0ade19c`. The block is flat, so
 flat timing across levels does not arise.
 
 Open:
 
-- The second revision at 83.2 MHz. Its timing ECO on the routed database,
-  the ECO sign-off configuration and the equivalence proof of each round are
-  not written yet.
 - The cell count is 17% above the plan's 38,000 at the smallest legal
-  finger count (run records 001 and 002).
-- Weaknesses found and not closed: one mutant survives because it cannot
-  reach an output (run record 007), and 485 compare points of
-  the RTL check rest on random cycles.
+  finger count (run records 001 and 009).
+- Weaknesses found and not closed: mutants of the sample reader survive
+  (`position_load[0]` stuck at 1, and `parity_delay` without its reset), and
+  485 compare points of the RTL check rest on random cycles. The
+  equivalence check runs with the reference's unknown selects under
+  dont_care: the parallel selects whose default arm is unknown (the AXI
+  ready flags, the load and clear requests, the sample writer's gap counter
+  and the finger engine's delay accumulators) and the index guards on the
+  DFE tap bank. The four-state reset run is the evidence that no control
+  output is unknown after reset.
 
 ## Building and testing
 
@@ -75,24 +95,29 @@ equal to the RTL and runs the sign-off command's early checks on the placed
 DEF. It prints `N passed, N failed`.
 
 `make place` builds the layout through detailed placement in `build/`, and
-`make final` to GDS. `make signoff` rebuilds the whole level from a clean
-checkout, runs the project's own checks on the routed netlist and then the
-whole sign-off run. The
-tools that each step needs, and their versions, are listed in
-`tools/README.rst`. The sign-off command `signoff` must be installed; it is
-the project's sign-off and only its `SIGNOFF PASS` counts as signed off.
+`make final` to GDS. `make eco` runs the timing ECO rounds of the second
+revision on that routed database, `make eco-eq` proves each round's netlist
+and `make eco-checks` runs the own checks on it. `make views REV=base` or
+`REV=eco` builds the hand-off views, and `make views-readback` reads them
+back. `make signoff` rebuilds both revisions from a clean checkout, runs the
+project's own checks and the views of each, and then one whole sign-off run
+for each revision. The tools that each step needs, and their versions, are
+listed in `tools/README.rst`. The sign-off command `signoff` must be
+installed; it is the project's sign-off and only its `SIGNOFF PASS` counts
+as signed off.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, floorplan and clocking, design review |
+| `doc/` | specification, interface, floorplan and clocking, design review, ECO, integration notes |
 | `rtl/` | SystemVerilog, one module per file (`rtl/files.f` lists them) |
 | `tb/` | self-checking testbench and simulation models of the kit's macro and clock gate |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated bench cases |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, scan and placement stages |
+| `constraints/` | SDC for the `func` and `shift` modes; `eco/` holds the second revision's `func` |
+| `eco/` | timing ECO rounds of the second revision and their make include |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view stages |
 | `tools/` | tool commands, synthesis script, equivalence job |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/` | the project's own checks |
