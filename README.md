@@ -16,8 +16,8 @@ The eight SRAMs (lilac) stand in two rows of four. Between them lie the DFE
 (red), the weight estimator (green), the finger engine (blue), the sample
 reader (orange) beside the SRAM columns, the register file (cyan), and the
 sample writer (purple) along the south edge and beside the SRAMs. Pins are
-yellow. Cells between
-registers are coloured by the unit of most of their neighbours.
+yellow. Cells between registers are coloured by the unit of most of their
+neighbours.
 
 ## Targets and results
 
