@@ -4,14 +4,14 @@
 # ECO_DIR under the name STAGE.odb, with STAGE_max.spef and STAGE_min.spef.
 source [file join [file dirname [info script]] .. flow common.tcl]
 set eco_dir $::env(ECO_DIR)
+set eco_sdc $::env(ECO_SDC)
+set fast_lib $libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set slow_lib $libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 # Signals stay on met1 to met4, as in the flow
 proc set_layers {} {
   set_routing_layers -signal met1-met4 -clock met3-met4
 }
-set eco_sdc $::env(ECO_SDC)
-set fast_lib $libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-set slow_lib $libs/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 # ONE CORNER A SESSION
 # The slow corner takes the maximum-RC extraction and the fast one the
@@ -127,7 +127,6 @@ proc route_changes {before} {
 # Antennas are checked on the new wires and repaired once if needed, the
 # rows are filled again and the stage is written with its netlist.
 proc finish_round {stage} {
-  set block [ord::get_db_block]
   detailed_route -output_drc $::eco_dir/${stage}_drc.rpt -verbose 0
   set antennas [check_antennas]
   if {$antennas > 0} {
