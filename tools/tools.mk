@@ -91,3 +91,30 @@ SIM_RTL_MODELS = -v tb/models/sky130_fd_sc_hd__sdlclkp_4.v -v tb/models/$(SRAM_N
 
 # Top, sources and log of one run, which ends with the simulator's status.
 sim_check = $(SIM_RUN) --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&1
+
+# EQUIVALENCE OF A CHANGED COPY
+# A copy of the RTL with one deliberate change, listed in $(1), is synthesized
+# into $(2) as for synth and proved against the reference of the unchanged RTL.
+# The registers of the copy need not pair with those of the RTL, so the job
+# names both resets and compares the designs from them, in the functional
+# mode (scan_en and test_mode held at 0). The proof must end with exit status
+# $(3): 0 where no output can see the change, 1 where one can. A proof out of
+# its budget ends with 2.
+MUTANT_WALL_S ?= 3600
+
+define eq_copy
+	rm -rf $(2)/synth $(2)/eq && mkdir -p $(2)/synth $(2)/eq/in
+	FINGERS=$(FINGERS) THREADS=$(THREADS) $(SYNTH_RUN) tools/synth.tcl $(1) $(SRAM_LIB) $(2)/synth > $(2)/synth/synth.log 2>&1 \
+	  || { tail -20 $(2)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040' $(2)/synth/synth.log
+	$(SYNTH_RUN) ref --top rdfe -G FINGERS=$(FINGERS) --lib $(SC_LIB_SLOW) --lib $(SRAM_LIB) --threads $(THREADS) \
+	  -o $(2)/eq/in/ref.v --findings $(2)/eq/ref.found $(RTL) > $(2)/eq/ref.log 2>&1 || { tail -20 $(2)/eq/ref.log; exit 1; }
+	cp $(2)/synth/rdfe.v $(2)/eq/in/net.v
+	cp -r $(2)/synth/stages $(2)/synth/hints $(2)/eq/in/
+	cp $(SRAM_LIB) $(2)/eq/in/sram.lib
+	golden_x=free; if grep -E '^(x|undriven|full_case|parallel_case) ' $(2)/eq/ref.found; then golden_x=dont_care; fi; \
+	sed -e 's|@LIBERTY@|$(SC_LIB_SLOW)|' -e 's|@WALL@|$(MUTANT_WALL_S)|' \
+	  -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$golden_x|" tools/mutant_eq.yaml.in > $(2)/eq/job.yaml
+	cd $$(realpath $(2)/eq) && $(EQ_RUN) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  tail -5 eqcheck.out; echo "equivalence exit status $$status, $(3) required"; test $$status -eq $(3)
+endef
