@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
 include flow/views.mk
+include flow/directed.mk
 
 # CHECKS
 ci:
@@ -34,6 +35,7 @@ signoff: final eco $(BUILD)/pnr/rdfe_power.toml
 	$(MAKE) check-floorplan check-floorplan-test
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/pnr/6_final.v
 	$(MAKE) check-xprop-netlist XPROP_NETLIST=$(BUILD)/synth/rdfe.v
+	$(MAKE) check-feedback-width check-feedback-width-test
 	$(MAKE) eq PNR_NETLIST=$(BUILD)/pnr/6_final.v
 	$(MAKE) eco-eq eco-checks
 	$(MAKE) views views-readback REV=base

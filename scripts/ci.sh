@@ -37,6 +37,7 @@ step place make place
 step check_floorplan make check-floorplan
 step check_floorplan_test make check-floorplan-test
 step simulation_checks make checks
+step feedback_width make check-feedback-width check-feedback-width-test
 step equivalence make eq
 step signoff_early signoff run signoff/rdfe.toml --early "$BUILD/pnr/3_place.def" --out "$BUILD/signoff_early"
 
