@@ -71,15 +71,21 @@ Open:
 
 - The cell count is 17% above the plan's 38,000 at the smallest legal
   finger count (run records 001 and 009).
-- Weaknesses found and not closed: mutants of the sample reader survive
-  (`position_load[0]` stuck at 1, and `parity_delay` without its reset), and
-  485 compare points of the RTL check rest on random cycles. The
-  equivalence check runs with the reference's unknown selects under
-  dont_care: the parallel selects whose default arm is unknown (the AXI
-  ready flags, the load and clear requests, the sample writer's gap counter
-  and the finger engine's delay accumulators) and the index guards on the
-  DFE tap bank. The four-state reset run is the evidence that no control
-  output is unknown after reset.
+- Weaknesses found and not closed (run record 018): the surviving mutant
+  `position_load[0]` stuck at 1 of the sample reader has no test that kills
+  it, and the equivalence check could not prove it equivalent within two
+  hours (`make check-mutant-equivalent` fails with exit status 2); a second
+  survivor, `parity_delay` without its reset, has no test either; 485
+  compare points of the RTL check rest on random cycles. The equivalence
+  check runs with the reference's unknown selects under dont_care: the
+  parallel selects whose default arm is unknown (the AXI ready flags, the
+  load and clear requests, the sample writer's gap counter and the finger
+  engine's delay accumulators) and the index guards on the DFE tap bank.
+  The four-state reset run is the evidence that no control output is
+  unknown after reset.
+- Closed from the earlier list: a deterministic directed run drives the DFE
+  feedback past the 22-bit bound, and a copy with a 22-bit sum fails it
+  (`make check-feedback-width-test`).
 
 ## Building and testing
 
@@ -92,7 +98,8 @@ design description, bench, coverage and mutants, synthesizes and places the
 block with its flow checks, holds the placed design to the floorplan and scan
 targets, runs the scan shift and reset simulations, proves the placed netlist
 equal to the RTL and runs the sign-off command's early checks on the placed
-DEF. It prints `N passed, N failed`.
+DEF. It also plays the directed feedback-width case. It prints
+`N passed, N failed`.
 
 `make place` builds the layout through detailed placement in `build/`, and
 `make final` to GDS. `make eco` runs the timing ECO rounds of the second
