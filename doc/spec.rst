@@ -354,8 +354,10 @@ With the DFE enabled,
 where ``G(n)`` is the sum of ``b_k d(n-k)`` for ``k = 2 .. 16``, formed two
 taps a cycle during frame ``n`` from the taps as they stand after the pass
 of symbol ``n-2``. ``G(n)`` and ``z(n) - G(n) - b_1 d(n-1)`` are kept at 24 bits before
-the saturation. This width is exact, because the feedback stays within 22
-bits. With the DFE disabled the feedback is zero and
+the saturation. This width is exact: sixteen taps of at most 2^15 times
+decisions of at most 3 in each part bound the feedback of one part by
+16 x 6 x 2^15 = 3,145,728, which needs 23 bits and a sign, and ``z(n)``
+adds less than 2^21. With the DFE disabled the feedback is zero and
 ``u(n) = sat_16(z(n))``.
 
 The slicer decides each part of ``u`` separately:
