@@ -17,3 +17,7 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 016,cd3a6df,views,6,44610,,,,,,,,hand-off views of both revisions read back; largest port difference 3.2 ps
 017,57602c8,signoff,6,44610,0.311,0.000,0.093,0,0,4314688,50.8,first revision whole sign-off with the outline goal; SIGNOFF PASS (31 checks); folded into record 010
 018,361ab03,checks,6,44610,,,,,,,,feedback width check passes on RTL and fails on a 22-bit copy; mutant equivalence proof inconclusive (exit 2)
+019,df070d4,signoff,6,44610,0.311,0.000,0.093,0,0,4314688,50.8,release: make signoff from a clean checkout; first revision SIGNOFF PASS (31 checks)
+020,df070d4,signoff,6,44610,0.047,0.000,0.093,0,0,4314688,50.8,release: same make signoff; second revision SIGNOFF PASS (32 checks); folded into record 019
+021,df070d4,signoff,6,44610,0.311,0.000,0.093,0,0,4314688,50.8,release: --release on the first revision; SIGNOFF PASS; folded into record 019
+022,df070d4,signoff,6,44610,0.047,0.000,0.093,0,0,4314688,50.8,release: --release on the second revision; SIGNOFF PASS; folded into record 019

@@ -19,30 +19,41 @@ sample writer (purple) along the south edge and beside the SRAMs. Pins are
 yellow. Cells between registers are coloured by the unit of most of their
 neighbours.
 
+## Release 1.0
+
+This is release 1.0 of the block. Both revisions are signed off. A clean
+checkout of commit `df070d4` rebuilt both with `make signoff`, and the
+sign-off command then gave `SIGNOFF PASS` with `--release` on each: run 021
+for the first revision (80 MHz) and run 022 for the second (83.2 MHz)
+(run record 019). Later commits up to the release change documents and
+records only.
+
 ## Targets and results
 
-Both revisions are signed off. The first revision (80 MHz) gave
-`SIGNOFF PASS` in run 008, on the layout built from commit `f127d73` (RTL of
-`0ade19c`). The second revision (83.2 MHz) is that routed layout after two
-timing ECO rounds that resize 91 cells, and gave `SIGNOFF PASS` in run 015,
-from commit `c86e0e6`. Paths through the SRAMs rest on their typical-only
-timing view with a 10% derate, so those figures are estimates.
+The second revision is the routed first revision after two timing ECO
+rounds that resize 91 cells. Figures come from the release runs of commit
+`df070d4` and equal those of runs 008 (commit `c59e486`) and 015 (commit
+`c86e0e6`). Paths through the SRAMs rest on their typical-only timing view
+with a 10% derate, so those figures are estimates.
 
 | Target | Specification | First revision, 80 MHz | Run | Second revision, 83.2 MHz | Run |
 |---|---|---|---|---|---|
-| Core clock | 12.5 ns, then 12.019 ns, at ss, 1.60 V, 100 C, 5% OCV | setup +0.311 ns, TNS 0 | 008 | setup +0.047 ns, TNS 0 | 015 |
-| Hold | 50 ps uncertainty, ss and ff | +0.093 ns (ff), +0.486 ns (ss) | 008 | +0.093 ns (ff) | 015 |
-| Scan shift mode | 40 ns | setup +7.073 ns, hold +0.093 ns | 008 | same | 015 |
-| Late change | by timing ECO, at most 3% of cells disturbed | | | 91 of 63,289 cells resized (0.14%), none added | 013, 015 |
-| Throughput | 8 cycles per symbol | 8.0 (`FIGURE cycles_per_symbol`) | 008 | 8.0 | 015 |
-| Cells | planned 38,000, limit 76,000 | 44,610 at six fingers | 008 | 44,610 | 015 |
+| Core clock | 12.5 ns, then 12.019 ns, at ss, 1.60 V, 100 C, 5% OCV | setup +0.311 ns, TNS 0 | 021 | setup +0.047 ns, TNS 0 | 022 |
+| Hold | 50 ps uncertainty, ss and ff | +0.093 ns (ff) | 021 | +0.093 ns (ff) | 022 |
+| Scan shift mode | 40 ns | setup +7.073 ns, hold +0.093 ns | 021 | setup +7.073 ns, hold +0.093 ns | 022 |
+| Late change | by timing ECO, at most 3% of cells disturbed | | | 91 of 63,289 cells resized (0.14%), none added | 019, 022 |
+| Throughput | 8 cycles per symbol | 8.0 (`FIGURE cycles_per_symbol`) | 021 | 8.0 | 022 |
+| Cells | planned 38,000, limit 76,000 | 44,610 at six fingers | 021 | 44,610 | 022 |
 | Utilization at the floorplan | 46% | 46.0% | 006 | same layout | |
-| Outline | 2:1, die area 4,310,000 to 4,315,000 um² | 2937.56 x 1468.80 um, 4,314,688 um² | 010 | same | 015 |
-| Static IR drop | 3% per rail, SRAMs at 6 mW | 0.38% (6.9 mV) | 008 | 0.39% (7.1 mV) | 015 |
-| Power (workload) | none | 123.0 mW | 008 | 126.0 mW | 015 |
-| DRC, LVS | clean | 0 markers, clean (SRAMs as black boxes) | 008 | same | 015 |
-| Scan | 8 chains, full scan | 750 to 751 flops (core), 453 (AXI), all shift true at 25 MHz | `make checks` | same, `make eco-checks` | |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back within 3.2 ps | 016 | built, read back within 3.2 ps | 016 |
+| Outline | 2:1, die area 4,310,000 to 4,315,000 um² | 2937.56 x 1468.80 um, 4,314,688 um² | 021 | same | 022 |
+| Static IR drop | 3% per rail, SRAMs at 6 mW | 0.38% (6.9 mV) | 021 | 0.39% (7.1 mV) | 022 |
+| Power (workload) | none | 123.0 mW | 021 | 126.0 mW | 022 |
+| DRC, LVS | clean | 0 markers, clean (SRAMs as black boxes) | 021 | same | 022 |
+| Scan | 8 chains, full scan | 750 to 751 flops (core), 453 (AXI), all shift true at 25 MHz | 019 | same | 019 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back within 3.2 ps | 016, 019 | built, read back within 3.2 ps | 016, 019 |
+
+Run commits: 006 `f127d73`, 008 `c59e486`, 011 and 015 `c86e0e6`, 016
+`cd3a6df`, 019 to 022 `df070d4` (`runs/runs.csv`).
 
 ## Status
 
@@ -63,6 +74,11 @@ Closed:
   changes no RTL and no test, so `eco/` holds no patch.
 - Hand-off views of both revisions (`make views REV=base|eco`), read back
   against the flat block, and integration notes in `doc/integration.rst`.
+- A deterministic directed run drives the DFE feedback past the 22-bit
+  bound, and a copy with a 22-bit sum fails it (`make
+  check-feedback-width-test`, run record 018).
+- Release 1.0: `make signoff` from a clean checkout and `--release` on both
+  configurations pass (run record 019). `signoff/pending` is empty.
 
 RTL freeze: the RTL is frozen at commit `0ade19c`. The block is flat, so
 flat timing across levels does not arise.
@@ -70,7 +86,7 @@ flat timing across levels does not arise.
 Open:
 
 - The cell count is 17% above the plan's 38,000 at the smallest legal
-  finger count (run records 001 and 009).
+  finger count (runs 001, 002 and 009, run record 001).
 - Weaknesses found and not closed (run record 018): the surviving mutant
   `position_load[0]` stuck at 1 of the sample reader has no test that kills
   it, and the equivalence check could not prove it equivalent within two
@@ -83,10 +99,6 @@ Open:
   engine's delay accumulators) and the index guards on the DFE tap bank.
   The four-state reset run is the evidence that no control output is
   unknown after reset.
-- Closed from the earlier list: a deterministic directed run drives the DFE
-  feedback past the 22-bit bound, and a copy with a 22-bit sum fails it
-  (`make check-feedback-width-test`).
-
 ## Building and testing
 
 The test command is
