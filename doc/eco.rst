@@ -44,13 +44,21 @@ and routes those nets again (incremental global routing, detailed routing,
 antenna check). It then fills the rows and writes its database, DEF,
 netlist and extraction. ``make eco`` runs the rounds, ``make eco-eq``
 proves each round's netlist equal to the RTL, and ``make eco-checks`` runs
-the scan shift, reset, floorplan, grid and change-count checks on the
-result.
+the scan shift, reset, floorplan, grid, clock wiring and change-count
+checks on the result.
 
 The frozen parts are held by the scripts themselves: clock nets, clock
 buffers, clock gates and every register are set dont_touch, sizing keeps
 the logic (no pin swap, rebuilt cone or copy), the clock tree is never
 repaired, and a round stops if a clock net would be rerouted.
+
+The detailed router does not keep strictly to the nets whose wires were
+removed. To clear its own spacing conflicts it also rewired 22 signal nets
+beside the changed cells, on top of the 245 nets of those cells.
+``scripts/compare_wires.py`` compares every net's wiring between the base and
+the final DEF (``make eco-check-wires``). It lists those neighbours and fails
+if any of the 906 clock nets was rewired. None was. A copy with one clock
+wire moved by a track fails it (``make eco-check-wires-test``).
 
 The rounds' timing uses OpenRCX with the kit's rules and the sign-off
 extraction's cut resistances, and agrees with the sign-off command's to

@@ -11,7 +11,8 @@ ECO_ENV := $(FLOW_ENV) ECO_DIR=$(ECO_DIR) ECO_SDC=$(ECO_SDC)
 ECO_COMMON := eco/common.tcl flow/common.tcl $(ECO_SDC) constraints/rdfe_common.sdc $(SRAM_LIB)
 COMPARE_CHANGES := python3 scripts/eco_changes.py --macro $(SRAM_NAME)
 
-.PHONY: eco eco-reports eco-eq eco-checks eco-check-grid eco-check-grid-test eco-check-changes-test
+.PHONY: eco eco-reports eco-eq eco-checks eco-check-grid eco-check-grid-test eco-check-changes-test \
+  eco-check-wires eco-check-wires-test
 
 eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds eco-reports
 
@@ -91,7 +92,7 @@ eco-checks: $(ECO_DIR)/final.odb
 	$(MAKE) check-scan check-scan-test SCAN_NETLIST=$(ECO_DIR)/final.v CHECK_DIR=$(ECO_DIR)/checks
 	$(MAKE) check-xprop-netlist XPROP_NETLIST=$(ECO_DIR)/final.v CHECK_DIR=$(ECO_DIR)/checks
 	$(subst --flow flow,--flow eco,$(CHECK_FLOORPLAN)) --placed $(ECO_DIR)/final.def
-	$(MAKE) eco-check-grid eco-check-grid-test eco-check-changes-test
+	$(MAKE) eco-check-grid eco-check-grid-test eco-check-changes-test eco-check-wires eco-check-wires-test
 
 # FROZEN GRID
 # The sign-off command compares met5; the met4 straps, the met1 rails and
@@ -107,6 +108,21 @@ eco-check-grid-test: $(ECO_DIR)/final.odb
 	! $(COMPARE_GRID) $(ECO_DIR)/0_base.def $(ECO_DIR)/shifted_strap.def > $(ECO_DIR)/shifted_strap.out 2>&1
 	grep -q '^DIFFERS V[A-Z]* met4' $(ECO_DIR)/shifted_strap.out
 	@echo "eco-check-grid rejects the shifted strap"
+
+# CLOCK WIRING
+# The router also rewires a few nets beside the ones that a round opens, so
+# every clock net's wiring is compared too, and the neighbours are listed.
+eco-check-wires: $(ECO_DIR)/final.odb
+	python3 scripts/compare_wires.py $(ECO_DIR)/0_base.def $(ECO_DIR)/final.def > $(ECO_DIR)/wires.txt \
+	  || { cat $(ECO_DIR)/wires.txt; exit 1; }
+	head -4 $(ECO_DIR)/wires.txt
+
+# A copy with one clock wire moved by a track must fail.
+eco-check-wires-test: $(ECO_DIR)/final.odb
+	python3 scripts/compare_wires.py --move-clock-wire $(ECO_DIR)/final.def $(ECO_DIR)/moved_clock.def
+	! python3 scripts/compare_wires.py $(ECO_DIR)/0_base.def $(ECO_DIR)/moved_clock.def > $(ECO_DIR)/moved_clock.out 2>&1
+	grep -q '^REWIRED clock net' $(ECO_DIR)/moved_clock.out
+	@echo "eco-check-wires rejects the moved clock wire"
 
 # A budget of zero must fail on the last round.
 eco-check-changes-test: $(ECO_DIR)/final.odb

@@ -69,8 +69,8 @@ Closed:
 - The second revision at 83.2 MHz: two sizing rounds on the routed first
   revision, each netlist proved equal to the RTL, `SIGNOFF PASS` (run 015)
   with the frozen check of pins, outline, clock tree, logic and met5, and the
-  own checks (scan shift, reset, floorplan, grid below met5) on its netlist
-  and DEF. The rounds and their figures are in `doc/eco.rst`. The timing ECO
+  own checks (scan shift, reset, floorplan, grid below met5, clock wiring) on
+  its netlist and DEF. The rounds and their figures are in `doc/eco.rst`. The timing ECO
   changes no RTL and no test, so `eco/` holds no patch.
 - Hand-off views of both revisions (`make views REV=base|eco`), read back
   against the flat block, and integration notes in `doc/integration.rst`.
@@ -99,6 +99,10 @@ Open:
   engine's delay accumulators) and the index guards on the DFE tap bank.
   The four-state reset run is the evidence that no control output is
   unknown after reset.
+- The ECO's detailed route also rewired 22 signal nets beside the changed
+  cells, which were not held. No clock net changed (`make eco-check-wires`,
+  `doc/eco.rst`).
+
 ## Building and testing
 
 The test command is
