@@ -15,6 +15,7 @@ include flow/checks.mk
 include eco/eco.mk
 include flow/views.mk
 include flow/directed.mk
+include flow/proof.mk
 
 # CHECKS
 ci:
@@ -36,6 +37,7 @@ signoff: final eco $(BUILD)/pnr/rdfe_power.toml
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/pnr/6_final.v
 	$(MAKE) check-xprop-netlist XPROP_NETLIST=$(BUILD)/synth/rdfe.v
 	$(MAKE) check-feedback-width check-feedback-width-test
+	$(MAKE) check-mutant-proof check-mutant-proof-test
 	$(MAKE) eq PNR_NETLIST=$(BUILD)/pnr/6_final.v
 	$(MAKE) eco-eq eco-checks
 	$(MAKE) views views-readback REV=base

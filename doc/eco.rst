@@ -15,18 +15,21 @@ Constraints
 ``constraints/eco/rdfe_func_eco.sdc`` is the functional SDC of the second
 revision. It differs from the first revision's only in the two periods:
 
-=============================  =============  ==============
-Item                           80 MHz         83.2 MHz
-=============================  =============  ==============
-core_clk period                12.5 ns        12.019 ns
-axi_clk period                 25.0 ns        24.038 ns
-Setup uncertainty, core_clk    0.375 ns       0.375 ns
-Setup uncertainty, axi_clk     0.75 ns        0.75 ns
-Hold uncertainty               0.05 ns        0.05 ns
-Clock-port skew bound          0.1 ns         0.1 ns
-Port budgets                   same percentages of the period
-Derates                        5% on cells and wires, 10% on the SRAM
-=============================  =============  ==============
+=============================  =================  =================
+Item                           80 MHz             83.2 MHz
+=============================  =================  =================
+core_clk period                12.5 ns            12.019 ns
+axi_clk period                 25.0 ns            24.038 ns
+Setup uncertainty, core_clk    0.375 ns           0.375 ns
+Setup uncertainty, axi_clk     0.75 ns            0.75 ns
+Hold uncertainty               0.05 ns            0.05 ns
+Clock-port skew bound          0.1 ns             0.1 ns
+Port budgets                   percentages of     the same
+                               the period         percentages
+Derates                        5% on cells and    the same
+                               wires, 10% on the
+                               SRAM
+=============================  =================  =================
 
 83.2 MHz is 12.0192 ns, so the period is rounded down to 12.019 ns and
 axi_clk is twice that. The uncertainty stays at the first revision's

@@ -16,19 +16,19 @@ We size the core so that the macros and the synthesized standard cells fill
 tree come on top of that, and the closing notes for sky130hd give a final
 routed utilization of about 68% as clean on met1 to met4.
 
-=============================  ===============  ==========================
-Quantity                       Value            Source
-=============================  ===============  ==========================
-Standard-cell area             0.4164 mm2       synthesized netlist
-Macro area                     1.5257 mm2       8 x 479.78 x 397.5 um
-Core area needed               4.2220 mm2       (cells + macros) / 0.46
-Core margin                    10.12 x 10.88 um 22 sites, 4 rows
-Die                            2937.56 x        twice as wide as high
+=============================  ==================  ==========================
+Quantity                       Value               Source
+=============================  ==================  ==========================
+Standard-cell area             0.4164 mm2          synthesized netlist
+Macro area                     1.5257 mm2          8 x 479.78 x 397.5 um
+Core area needed               4.2220 mm2          (cells + macros) / 0.46
+Core margin                    10.12 x 10.88 um    22 sites, 4 rows
+Die                            2937.56 x           twice as wide as high
                                1468.80 um
-Core                           2917.32 x        whole sites and rows
+Core                           2917.32 x           whole sites and rows
                                1447.04 um
-Utilization at the floorplan   46.0%            cells and macros over core
-=============================  ===============  ==========================
+Utilization at the floorplan   46.0%               cells and macros over core
+=============================  ==================  ==========================
 
 With a die of 2H by H and margins mx and my, the core area is
 (2H - 2mx)(H - 2my). We solve that quadratic for H, round the core height to

@@ -114,31 +114,31 @@ Addresses are byte offsets. All registers are 32 bits, and the two low
 address bits are ignored. Finger registers exist for ``f = 0`` to
 ``FINGERS-1``, and addresses of absent fingers return SLVERR.
 
-================  ================  ====  ===========  ============================================
-Offset            Name              Type  Reset        Fields
-================  ================  ====  ===========  ============================================
-0x000             ``ID``            RO    0x52444645   block identifier
-0x004             ``CTRL``          RW    0x00000000   [0] ``QAM16`` (0 QPSK, 1 16QAM);
-                                                       [1] ``DFE_EN``
-0x008             ``FINGER_EN``     RW    0x00000000   [9:0] finger enables, one bit a finger
-0x00C             ``GAIN``          RW    0x000A040C   [4:0] ``WSHIFT``; [11:8] ``DSHIFT``;
-                                                       [20:16] ``BSHIFT``
-0x010             ``DFE_HOLDOFF``   RW    0x00000100   [15:0] combined symbols before tap
-                                                       adaptation
-0x014             ``LOCK_LEVEL``    RW    0x01000300   [15:0] ``LOCK_LEVEL``;
-                                                       [31:16] ``FINGER_LEVEL``
-0x018             ``LOAD``          RW    0x00000000   [9:0] write 1 to request a load of the
-                                                       finger; reads the pending requests
-0x01C             ``STATUS``        RO    0x00000000   [0] locked; [1] a core reset is in
-                                                       force
-0x020             ``IRQ_STATUS``    W1C   0x00000000   [0] lock change; [1] overrun
-0x024             ``IRQ_ENABLE``    RW    0x00000000   [0] lock change; [1] overrun
-0x028             ``FINGER_LOCK``   RO    0x00000000   [9:0] finger locked
-0x02C             ``OVERRUN_COUNT`` RO    0x00000000   [15:0] skipped symbols since core reset
-0x100 + 8f        ``DELAY[f]``      RW    0x00000040   [12:0] start delay in 1/16 sample
-0x104 + 8f        ``WEIGHT[f]``     RW    0x00000800   [15:0] start weight I; [31:16] Q
-0x200 + 4f        ``TRACK[f]``      RO    0x00000040   [12:0] current delay ``D`` of the finger
-================  ================  ====  ===========  ============================================
+================  ==================  ====  ===========  ============================================
+Offset            Name                Type  Reset        Fields
+================  ==================  ====  ===========  ============================================
+0x000             ``ID``              RO    0x52444645   block identifier
+0x004             ``CTRL``            RW    0x00000000   [0] ``QAM16`` (0 QPSK, 1 16QAM);
+                                                         [1] ``DFE_EN``
+0x008             ``FINGER_EN``       RW    0x00000000   [9:0] finger enables, one bit a finger
+0x00C             ``GAIN``            RW    0x000A040C   [4:0] ``WSHIFT``; [11:8] ``DSHIFT``;
+                                                         [20:16] ``BSHIFT``
+0x010             ``DFE_HOLDOFF``     RW    0x00000100   [15:0] combined symbols before tap
+                                                         adaptation
+0x014             ``LOCK_LEVEL``      RW    0x01000300   [15:0] ``LOCK_LEVEL``;
+                                                         [31:16] ``FINGER_LEVEL``
+0x018             ``LOAD``            RW    0x00000000   [9:0] write 1 to request a load of the
+                                                         finger; reads the pending requests
+0x01C             ``STATUS``          RO    0x00000000   [0] locked; [1] a core reset is in
+                                                         force
+0x020             ``IRQ_STATUS``      W1C   0x00000000   [0] lock change; [1] overrun
+0x024             ``IRQ_ENABLE``      RW    0x00000000   [0] lock change; [1] overrun
+0x028             ``FINGER_LOCK``     RO    0x00000000   [9:0] finger locked
+0x02C             ``OVERRUN_COUNT``   RO    0x00000000   [15:0] skipped symbols since core reset
+0x100 + 8f        ``DELAY[f]``        RW    0x00000040   [12:0] start delay in 1/16 sample
+0x104 + 8f        ``WEIGHT[f]``       RW    0x00000800   [15:0] start weight I; [31:16] Q
+0x200 + 4f        ``TRACK[f]``        RO    0x00000040   [12:0] current delay ``D`` of the finger
+================  ==================  ====  ===========  ============================================
 
 Bits of ``FINGER_EN``, ``LOAD`` and ``FINGER_LOCK`` above ``FINGERS-1``
 read 0 and ignore writes. ``STATUS``, ``IRQ_STATUS``, ``FINGER_LOCK``,

@@ -41,18 +41,18 @@ axi_clk to core_clk        0          +2.656
 The worst path, ``lms_err_q[2]`` to ``lms_i[0][28]``, is the 17 x 17 bit
 complex product of the LMS error with the on-time output:
 
-=====================================  ========
-Part                                   ns
-=====================================  ========
-Launch clock arrival (late)            2.746
-Clock to Q                             0.817
-Logic, 25 cells, 7 of them full adders 10.287
-Wire                                   0.023
-Capture clock arrival (early)          2.422
-Uncertainty                            0.375
-Common-path credit                     0.080
-Setup of the scan flop                 0.445
-=====================================  ========
+======================================  ========
+Part                                    ns
+======================================  ========
+Launch clock arrival (late)             2.746
+Clock to Q                              0.817
+Logic, 25 cells, 7 of them full adders  10.287
+Wire                                    0.023
+Capture clock arrival (early)           2.422
+Uncertainty                             0.375
+Common-path credit                      0.080
+Setup of the scan flop                  0.445
+======================================  ========
 
 Of the data path's 11.13 ns, 0.53 ns is the 5% late derate. The clock
 derates add 0.258 ns to the launch and take it from the capture, and the

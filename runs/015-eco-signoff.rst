@@ -20,17 +20,17 @@ the final database of round 2 (run 013), RTL of ``0ade19c``, core_clk at
   figures: power_mw=126.02 period_ns=12.019 setup_slack_ns=0.047056 hold_slack_ns=0.092982
   SIGNOFF PASS rdfe_eco: 31 passed; not applicable: levels, faults, record
 
-=========================  ==============  ==============
-Figure                     Run 008, 80 MHz  Run 015, 83.2 MHz
-=========================  ==============  ==============
-Setup slack, ss            +0.311 ns       +0.047 ns
-Hold slack, ff             +0.093 ns       +0.093 ns
-Power, workload            123.0 mW        126.0 mW
-Static drop                0.38%           0.39% (7.1 mV)
-Clock latency, skew        2.564, 0.248 ns 2.564, 0.248 ns
-Cells resized / added      0 / 0           91 / 0
-DRC, LVS                   clean           clean
-=========================  ==============  ==============
+=========================  ================  =================
+Figure                     Run 008, 80 MHz   Run 015, 83.2 MHz
+=========================  ================  =================
+Setup slack, ss            +0.311 ns         +0.047 ns
+Hold slack, ff             +0.093 ns         +0.093 ns
+Power, workload            123.0 mW          126.0 mW
+Static drop                0.38%             0.39% (7.1 mV)
+Clock latency, skew        2.564, 0.248 ns   2.564, 0.248 ns
+Cells resized / added      0 / 0             91 / 0
+DRC, LVS                   clean             clean
+=========================  ================  =================
 
 The figures were written to ``runs/signoff.csv`` under ``rdfe_eco``, so the
 record check had nothing to compare in this run.

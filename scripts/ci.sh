@@ -38,6 +38,7 @@ step check_floorplan make check-floorplan
 step check_floorplan_test make check-floorplan-test
 step simulation_checks make checks
 step feedback_width make check-feedback-width check-feedback-width-test
+step mutant_proof make check-mutant-proof check-mutant-proof-test
 step equivalence make eq
 step signoff_early signoff run signoff/rdfe.toml --early "$BUILD/pnr/3_place.def" --out "$BUILD/signoff_early"
 

@@ -87,12 +87,16 @@ Open:
 
 - The cell count is 17% above the plan's 38,000 at the smallest legal
   finger count (runs 001, 002 and 009, run record 001).
-- Weaknesses found and not closed (run record 018): the surviving mutant
-  `position_load[0]` stuck at 1 of the sample reader has no test that kills
-  it, and the equivalence check could not prove it equivalent within two
-  hours (`make check-mutant-equivalent` fails with exit status 2); a second
-  survivor, `parity_delay` without its reset, has no test either; 485
-  compare points of the RTL check rest on random cycles. The equivalence
+- Weaknesses found and not closed (run records 018 and 023): the two
+  surviving mutants of the sample reader (`position_load[0]` stuck at 1 and
+  `parity_delay` without its reset) have no test that kills them. A miter
+  proof by k-induction shows both unseen at every output edge that the rest
+  of the design reads (`make check-mutant-proof`), but which edges those are
+  is a reading of the finger engine and weight estimator, not a proof, so
+  they are listed as equivalent in use rather than killed. The equivalence
+  check itself could not prove the first one equivalent within two hours
+  (`make check-mutant-equivalent` fails with exit status 2, a listed miss).
+  485 compare points of the RTL check rest on random cycles. The equivalence
   check runs with the reference's unknown selects under dont_care: the
   parallel selects whose default arm is unknown (the AXI ready flags, the
   load and clear requests, the sample writer's gap counter and the finger
@@ -114,7 +118,8 @@ design description, bench, coverage and mutants, synthesizes and places the
 block with its flow checks, holds the placed design to the floorplan and scan
 targets, runs the scan shift and reset simulations, proves the placed netlist
 equal to the RTL and runs the sign-off command's early checks on the placed
-DEF. It also plays the directed feedback-width case. It prints
+DEF. It also plays the directed feedback-width case and proves the two
+surviving mutants unseen with the formal tool `sby`. It prints
 `N passed, N failed`.
 
 `make place` builds the layout through detailed placement in `build/`, and
