@@ -21,3 +21,5 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 020,df070d4,signoff,6,44610,0.047,0.000,0.093,0,0,4314688,50.8,release: same make signoff; second revision SIGNOFF PASS (32 checks); folded into record 019
 021,df070d4,signoff,6,44610,0.311,0.000,0.093,0,0,4314688,50.8,release: --release on the first revision; SIGNOFF PASS; folded into record 019
 022,df070d4,signoff,6,44610,0.047,0.000,0.093,0,0,4314688,50.8,release: --release on the second revision; SIGNOFF PASS; folded into record 019
+023,da34522,checks,6,44610,,,,,,,,surviving mutants proved unseen by k-induction at the reader's read edges; lane 1 mutant fails at step 6
+024,c50b3a0,checks,6,44610,,,,,,,,second revision wiring: no clock net changed; 22 neighbour nets rewired; folded into record 023
