@@ -205,8 +205,9 @@ For shift the tester drives ``clk`` and ``axi_aclk`` at 25 MHz (40 ns) in
 phase and holds ``scan_en`` and ``test_mode`` at 1 and both reset pins high.
 ``scan_en`` also opens the clock gates. The shift-mode SDC holds ``scan_en``
 and ``test_mode`` at 1 by case analysis, and the functional SDC holds both
-at 0. Shift closes with +7.073 ns of setup and +0.093 ns of hold slack
-(run 008), and the project's scan shift check passes on the routed netlist.
+at 0. Shift closes with +7.561 ns of setup, +7.073 ns of recovery (from
+``rst_n``) and +0.093 ns of hold slack (run 008), and the project's scan
+shift check passes on the routed netlist.
 
 Limits of the timing figures
 ----------------------------

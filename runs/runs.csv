@@ -23,3 +23,8 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 022,df070d4,signoff,6,44610,0.047,0.000,0.093,0,0,4314688,50.8,release: --release on the second revision; SIGNOFF PASS; folded into record 019
 023,da34522,checks,6,44610,,,,,,,,surviving mutants proved unseen by k-induction at the reader's read edges; lane 1 mutant fails at step 6
 024,c50b3a0,checks,6,44610,,,,,,,,second revision wiring: no clock net changed; 22 neighbour nets rewired; folded into record 023
+025,cdd2e3a,signoff,6,44610,0.311,0.000,0.093,0,0,4314688,50.8,release rebuilt: make signoff from a clean checkout; first revision SIGNOFF PASS (31 checks)
+026,cdd2e3a,signoff,6,44610,0.047,0.000,0.093,0,0,4314688,50.8,same make signoff; second revision SIGNOFF PASS (32 checks); folded into record 025
+027,cdd2e3a,signoff,6,44610,0.311,0.000,0.093,0,0,4314688,50.8,--release on the first revision; SIGNOFF PASS; folded into record 025
+028,cdd2e3a,signoff,6,44610,0.047,0.000,0.093,0,0,4314688,50.8,--release on the second revision; SIGNOFF FAIL: the command's mutant bench did not start (Text file busy); folded into record 025
+029,cdd2e3a,signoff,6,44610,0.047,0.000,0.093,0,0,4314688,50.8,--release on the second revision repeated unchanged; SIGNOFF PASS; folded into record 025

@@ -22,38 +22,41 @@ neighbours.
 ## Release 1.0
 
 This is release 1.0 of the block. Both revisions are signed off. A clean
-checkout of commit `df070d4` rebuilt both with `make signoff`, and the
-sign-off command then gave `SIGNOFF PASS` with `--release` on each: run 021
-for the first revision (80 MHz) and run 022 for the second (83.2 MHz)
-(run record 019). Later commits up to the release change documents and
-records only.
+checkout of commit `cdd2e3a` rebuilt both with `make signoff`, and the
+sign-off command then gave `SIGNOFF PASS` with `--release` on each: run 027
+for the first revision (80 MHz) and run 029 for the second (83.2 MHz) (run
+record 025). Run 028, the first `--release` run of the second revision,
+failed because the command could not start its own mutant bench (`Text file
+busy`), and the same run repeated unchanged passed. The first release build,
+from commit `df070d4`, gave the same verdicts and figures (run record 019).
+Later commits change documents and records only.
 
 ## Targets and results
 
 The second revision is the routed first revision after two timing ECO
 rounds that resize 91 cells. Figures come from the release runs of commit
-`df070d4` and equal those of runs 008 (commit `c59e486`) and 015 (commit
+`cdd2e3a` and equal those of runs 008 (commit `c59e486`) and 015 (commit
 `c86e0e6`). Paths through the SRAMs rest on their typical-only timing view
 with a 10% derate, so those figures are estimates.
 
 | Target | Specification | First revision, 80 MHz | Run | Second revision, 83.2 MHz | Run |
 |---|---|---|---|---|---|
-| Core clock | 12.5 ns, then 12.019 ns, at ss, 1.60 V, 100 C, 5% OCV | setup +0.311 ns, TNS 0 | 021 | setup +0.047 ns, TNS 0 | 022 |
-| Hold | 50 ps uncertainty, ss and ff | +0.093 ns (ff) | 021 | +0.093 ns (ff) | 022 |
-| Scan shift mode | 40 ns | setup +7.073 ns, hold +0.093 ns | 021 | setup +7.073 ns, hold +0.093 ns | 022 |
-| Late change | by timing ECO, at most 3% of cells disturbed | | | 91 of 63,289 cells resized (0.14%), none added | 019, 022 |
-| Throughput | 8 cycles per symbol | 8.0 (`FIGURE cycles_per_symbol`) | 021 | 8.0 | 022 |
-| Cells | planned 38,000, limit 76,000 | 44,610 at six fingers | 021 | 44,610 | 022 |
+| Core clock | 12.5 ns, then 12.019 ns, at ss, 1.60 V, 100 C, 5% OCV | setup +0.311 ns, TNS 0 | 027 | setup +0.047 ns, TNS 0 | 029 |
+| Hold | 50 ps uncertainty, ss and ff | +0.093 ns (ff) | 027 | +0.093 ns (ff) | 029 |
+| Scan shift mode | 40 ns | setup +7.561 ns, recovery +7.073 ns, hold +0.093 ns | 027 | setup +7.560 ns, recovery +7.073 ns, hold +0.093 ns | 029 |
+| Late change | by timing ECO, at most 3% of cells disturbed | | | 91 of 63,289 cells resized (0.14%), none added | 025, 029 |
+| Throughput | 8 cycles per symbol | 8.0 (`FIGURE cycles_per_symbol`) | 027 | 8.0 | 029 |
+| Cells | planned 38,000, limit 76,000 | 44,610 at six fingers | 027 | 44,610 | 029 |
 | Utilization at the floorplan | 46% | 46.0% | 006 | same layout | |
-| Outline | 2:1, die area 4,310,000 to 4,315,000 um² | 2937.56 x 1468.80 um, 4,314,688 um² | 021 | same | 022 |
-| Static IR drop | 3% per rail, SRAMs at 6 mW | 0.38% (6.9 mV) | 021 | 0.39% (7.1 mV) | 022 |
-| Power (workload) | none | 123.0 mW | 021 | 126.0 mW | 022 |
-| DRC, LVS | clean | 0 markers, clean (SRAMs as black boxes) | 021 | same | 022 |
-| Scan | 8 chains, full scan | 750 to 751 flops (core), 453 (AXI), all shift true at 25 MHz | 019 | same | 019 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back within 3.2 ps | 016, 019 | built, read back within 3.2 ps | 016, 019 |
+| Outline | 2:1, die area 4,310,000 to 4,315,000 um² | 2937.56 x 1468.80 um, 4,314,688 um² | 027 | same | 029 |
+| Static IR drop | 3% per rail, SRAMs at 6 mW | 0.38% (6.9 mV) | 027 | 0.39% (7.1 mV) | 029 |
+| Power (workload) | none | 123.0 mW | 027 | 126.0 mW | 029 |
+| DRC, LVS | clean | 0 markers, clean (SRAMs as black boxes) | 027 | same | 029 |
+| Scan | 8 chains, full scan | 750 to 751 flops (core), 453 (AXI), all shift true at 25 MHz | 025 | same | 025 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back within 3.2 ps | 016, 025 | built, read back within 3.2 ps | 016, 025 |
 
 Run commits: 006 `f127d73`, 008 `c59e486`, 011 and 015 `c86e0e6`, 016
-`cd3a6df`, 019 to 022 `df070d4` (`runs/runs.csv`).
+`cd3a6df`, 019 to 022 `df070d4`, 025 to 029 `cdd2e3a` (`runs/runs.csv`).
 
 ## Status
 
@@ -78,7 +81,7 @@ Closed:
   bound, and a copy with a 22-bit sum fails it (`make
   check-feedback-width-test`, run record 018).
 - Release 1.0: `make signoff` from a clean checkout and `--release` on both
-  configurations pass (run record 019). `signoff/pending` is empty.
+  configurations pass (run records 019 and 025). `signoff/pending` is empty.
 
 RTL freeze: the RTL is frozen at commit `0ade19c`. The block is flat, so
 flat timing across levels does not arise.
