@@ -30,12 +30,16 @@ endef
 check-mutant-proof:
 	$(call proof_copy,lane0_high,tests/faults/position_load_lane0_stuck_high.patch)
 	$(call proof_copy,parity_unreset,tests/faults/parity_delay_no_reset.patch)
+	$(call proof_copy,parity_free,tests/faults/parity_delay_free_running.patch)
 	$(call proof_run,lane0_high); \
 	  test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/lane0_high.log \
 	    && grep -q 'successful proof by k-induction' $(PROOF_DIR)/lane0_high.log
 	$(call proof_run,parity_unreset); \
 	  test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/parity_unreset.log \
 	    && grep -q 'successful proof by k-induction' $(PROOF_DIR)/parity_unreset.log
+	$(call proof_run,parity_free); \
+	  test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/parity_free.log \
+	    && grep -q 'successful proof by k-induction' $(PROOF_DIR)/parity_free.log
 	@echo "no output read by the design sees either survivor of the sample reader"
 
 # sby ends with status 2 on a counterexample; a build error or an

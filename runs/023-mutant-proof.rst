@@ -41,6 +41,11 @@ the lane comparison one edge earlier, or comparing at every edge, fails for
 both survivors, so each does change the reader's state and the proof rests
 on the comparison edges.
 
+The sign-off run names the second survivor only as "parity_delay is never
+reset". After run 025 a second form of it joined the proof, with the bits
+in a register without reset that keeps shifting while the reset is low
+(``parity_delay_free_running.patch``): PASS at depth 5 in 1.1 s.
+
 Which edges the finger engine and weight estimator read is taken from the
 RTL, not proved, as are the read condition of the macro (from its
 simulation model), the held points taken during the reset, and the
