@@ -29,7 +29,9 @@ record 025). Run 028, the first `--release` run of the second revision,
 failed because the command could not start its own mutant bench (`Text file
 busy`), and the same run repeated unchanged passed. The first release build,
 from commit `df070d4`, gave the same verdicts and figures (run record 019).
-Later commits change documents and records only.
+Later commits change documents and records, and add a second form of one
+mutant to the mutant proof (run record 023). None touches the RTL, the
+constraints or the layout.
 
 ## Targets and results
 
