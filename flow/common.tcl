@@ -30,9 +30,23 @@ proc set_parasitics {} {
   set_wire_rc -clock -layers {met3 met4}
 }
 
+source [file dirname [info script]]/spare_pins.tcl
+
 proc check_constraints {} {
   tee -variable messages { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
+  set listing 0
   foreach line [split $messages "\n"] {
+    if {[regexp {^Warning: There are \d+ unclocked register/latch pins} $line]} {
+      set listing 1
+      continue
+    }
+    if {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+      if {![spare_clock_pin $pin]} {
+        error "timing set-up is incomplete: unclocked register pin $pin"
+      }
+      continue
+    }
+    set listing 0
     if {[regexp -nocase {warning|unconstrained|unclocked|loop} $line]} {
       error "timing set-up is incomplete: $line"
     }

@@ -10,13 +10,24 @@ define_scene fast -liberty [list $fast_lib $::env(SRAM_LIB)]
 # CHECK AFTER THE TREE
 # Port delays that count from a register's clock pin make the inputs without
 # a load (the AXI address bits 1:0) show as unconstrained endpoints. Those are
-# allowed, and every other finding of check_setup stops the stage.
+# allowed, as are the spare flops' tied clock pins (flow/spare_pins.tcl), and
+# every other finding of check_setup stops the stage.
 proc check_tree_constraints {} {
   tee -variable messages { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
   set listing 0
   foreach line [split $messages "\n"] {
     if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
       set listing 1
+      continue
+    }
+    if {[regexp {^Warning: There are \d+ unclocked register/latch pins} $line]} {
+      set listing spare
+      continue
+    }
+    if {$listing eq "spare" && [regexp {^\s+(\S+)$} $line -> name]} {
+      if {![spare_clock_pin $name]} {
+        error "timing set-up is incomplete: unclocked register pin $name"
+      }
       continue
     }
     if {$listing && [regexp {^\s+(\S+)$} $line -> name]} {

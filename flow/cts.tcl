@@ -20,6 +20,19 @@ clock_tree_synthesis -apply_ndr none
 estimate_parasitics -placement
 set ::clock_tree_built 1
 
+# SPARE FLOPS
+# The tree builder stops on a dont_touch flop, so the spare flops are marked
+# only once the trees stand. Repair then leaves them as they are, like the
+# other spares, which are marked when they are inserted.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^spare_m\d+_dff$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spare flops marked dont_touch: $spare_flops"
+
 # AXI TREE BALANCE
 # The AXI tree is far shallower than the core tree. Paths between the two
 # clocks are timed as ordinary paths, so clock buffers go in ahead of the AXI

@@ -21,9 +21,9 @@ FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLO
   FLOW_SDC=$(FLOW_SDC) SRAM_LEF=$(FLOW_DIR)/sram.lef SRAM_LIB=$(SRAM_LIB)
 
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_DIR)/sram.lef $(SRAM_LIB) \
-  flow/common.tcl flow/floorplan.tcl flow/pdn.tcl flow/check_macros.tcl
-PLACE_INPUTS := $(FLOW_SDC_FILES) flow/common.tcl flow/scan.tcl flow/scan_swap.tcl \
-  flow/scan_stitch.tcl flow/place.tcl flow/check_macros.tcl
+  flow/common.tcl flow/spare_pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/check_macros.tcl
+PLACE_INPUTS := $(FLOW_SDC_FILES) flow/common.tcl flow/spare_pins.tcl flow/scan.tcl flow/scan_swap.tcl \
+  flow/scan_stitch.tcl flow/place.tcl flow/spares.tcl flow/check_macros.tcl
 
 # A stage reruns when the content of its inputs changes: the sum file is
 # rewritten only then, and the stage depends on its time.
@@ -98,9 +98,9 @@ check-floorplan-test: $(FLOW_DIR)/3_place.odb
 # CLOCK TREE, ROUTING AND FINAL STAGES
 # The previous database is part of each stage's sum, so a placement run that
 # writes the same layout again redoes nothing.
-CTS_INPUTS := $(FLOW_DIR)/3_place.odb $(FLOW_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/corners.tcl flow/cts.tcl
-ROUTE_INPUTS := $(FLOW_DIR)/4_cts.odb $(FLOW_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/corners.tcl flow/route.tcl
-FINAL_INPUTS := $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/sram.lef $(SRAM_LIB) flow/common.tcl flow/final.tcl \
+CTS_INPUTS := $(FLOW_DIR)/3_place.odb $(FLOW_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl flow/corners.tcl flow/cts.tcl
+ROUTE_INPUTS := $(FLOW_DIR)/4_cts.odb $(FLOW_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl flow/corners.tcl flow/route.tcl
+FINAL_INPUTS := $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/sram.lef $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl flow/final.tcl \
   flow/check_macros.tcl
 
 .PHONY: cts route final clock-report

@@ -16,6 +16,11 @@ global_placement -timing_driven -density $density
 estimate_parasitics -placement
 repair_design
 
+# SPARE CELLS
+# Inserted after global placement and its repair, so that detailed
+# placement legalizes them with the rest.
+source [file dirname [info script]]/spares.tcl
+
 # conb_1 abutting some cells breaks npc.2, so it gets a site of room each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

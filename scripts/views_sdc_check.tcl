@@ -1,4 +1,5 @@
 source flow/views_common.tcl
+source flow/spare_pins.tcl
 
 set sdc $::env(VIEWS_SDC)
 set case_value $::env(VIEWS_CASE)
@@ -83,12 +84,23 @@ foreach {command direction} {set_input_delay input set_output_delay output} {
 
 # TIMING SET-UP
 # The byte offsets of the AXI addresses have no load, so they show as
-# unconstrained endpoints and are allowed.
+# unconstrained endpoints and are allowed, as are the spare flops' tied
+# clock pins.
 tee -variable messages { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
 set listing 0
 foreach line [split $messages "\n"] {
   if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
     set listing 1
+    continue
+  }
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins} $line]} {
+    set listing spare
+    continue
+  }
+  if {$listing eq "spare" && [regexp {^\s+(\S+)$} $line -> name]} {
+    if {![spare_clock_pin $name]} {
+      error "$sdc leaves register pin $name unclocked"
+    }
     continue
   }
   if {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
