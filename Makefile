@@ -16,6 +16,7 @@ include eco/eco.mk
 include flow/views.mk
 include flow/directed.mk
 include flow/proof.mk
+include flow/spares.mk
 
 # CHECKS
 ci:
@@ -29,13 +30,16 @@ early: $(BUILD)/pnr/3_place.odb
 
 # SIGN-OFF
 # Both revisions from the sources: the first to GDS, the ECO rounds of the
-# second and its GDS, the project's own checks and the hand-off views of
-# each, then one whole sign-off run for each revision, one after the other.
+# second and its GDS, the project's own checks (the spare-cell check and maps
+# included) and the hand-off views of each, then one whole sign-off run for
+# each revision, one after the other.
 signoff: final eco $(BUILD)/pnr/rdfe_power.toml
 	$(MAKE) clock-report
 	$(MAKE) check-floorplan check-floorplan-test
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/pnr/6_final.v
 	$(MAKE) check-xprop-netlist XPROP_NETLIST=$(BUILD)/synth/rdfe.v
+	$(MAKE) check-xprop-netlist XPROP_NETLIST=$(BUILD)/pnr/6_final.v
+	$(MAKE) check-spares check-spares-test
 	$(MAKE) check-feedback-width check-feedback-width-test
 	$(MAKE) check-mutant-proof check-mutant-proof-test
 	$(MAKE) eq PNR_NETLIST=$(BUILD)/pnr/6_final.v

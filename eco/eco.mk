@@ -8,7 +8,7 @@ ECO_ROUNDS := 1 2
 ECO_LAST := 2_round
 ECO_STAGES := 0_base $(addsuffix _round,$(ECO_ROUNDS))
 ECO_ENV := $(FLOW_ENV) ECO_DIR=$(ECO_DIR) ECO_SDC=$(ECO_SDC)
-ECO_COMMON := eco/common.tcl flow/common.tcl $(ECO_SDC) constraints/rdfe_common.sdc $(SRAM_LIB)
+ECO_COMMON := eco/common.tcl flow/common.tcl flow/spare_pins.tcl $(ECO_SDC) constraints/rdfe_common.sdc $(SRAM_LIB)
 COMPARE_CHANGES := python3 scripts/eco_changes.py --macro $(SRAM_NAME)
 
 .PHONY: eco eco-reports eco-eq eco-checks eco-check-grid eco-check-grid-test eco-check-changes-test \
@@ -93,6 +93,7 @@ eco-checks: $(ECO_DIR)/final.odb
 	$(MAKE) check-xprop-netlist XPROP_NETLIST=$(ECO_DIR)/final.v CHECK_DIR=$(ECO_DIR)/checks
 	$(subst --flow flow,--flow eco,$(CHECK_FLOORPLAN)) --placed $(ECO_DIR)/final.def
 	$(MAKE) eco-check-grid eco-check-grid-test eco-check-changes-test eco-check-wires eco-check-wires-test
+	$(MAKE) check-spares-eco
 
 # FROZEN GRID
 # The sign-off command compares met5; the met4 straps, the met1 rails and

@@ -32,7 +32,7 @@ mkdir -p "$BUILD/ci"
 step cases python3 model/gen_cases.py --check
 step signoff_function signoff run signoff/rdfe.toml --only "$SIGNOFF_ONLY" --out "$BUILD/signoff_ci"
 
-# LAYOUT THROUGH PLACEMENT
+# LAYOUT THROUGH PLACEMENT, THEN ROUTED FOR THE SPARE-CELL CHECK
 step place make place
 step check_floorplan make check-floorplan
 step check_floorplan_test make check-floorplan-test
@@ -40,6 +40,7 @@ step simulation_checks make checks
 step feedback_width make check-feedback-width check-feedback-width-test
 step mutant_proof make check-mutant-proof check-mutant-proof-test
 step equivalence make eq
+step spares make check-spares check-spares-test
 step signoff_early signoff run signoff/rdfe.toml --early "$BUILD/pnr/3_place.def" --out "$BUILD/signoff_early"
 
 echo
