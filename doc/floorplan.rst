@@ -177,7 +177,8 @@ The cells take about a fifth of the free core, so global placement aims at a
 local density of 0.55. That keeps each cluster open enough to route on met1
 to met4 once repair and the clock tree have added their cells. Placement is
 timing driven at the slow corner (ss_100C_1v60) with the functional
-constraints, followed by ``repair_design`` and detailed placement.
+constraints, followed by ``repair_design``, the spare cells (below) and
+detailed placement.
 
 Results of run 006 (commit ``f127d73``), at placement:
 
@@ -192,6 +193,144 @@ Worst hold slack           +0.235 ns (ideal clocks)
 Utilization after          50.7% (cells, taps and
 placement                  macros over the core)
 =========================  =========================
+
+Spare cells
+-----------
+
+From release 1.1 the layout carries a field of tied-off spare cells, so that
+a logic change found after the masks can be made in the metal layers alone.
+``flow/spares.tcl`` inserts them inside the placement stage, after global
+placement and its repair and before detailed placement, so that the
+legalizer fits them with the rest. It writes the plan it used to
+``build/pnr/3_spares.txt``, and ``make check-spares`` holds each revision's
+final DEF and netlist to that plan.
+
+Mix and drive strength
+~~~~~~~~~~~~~~~~~~~~~~
+
+A module is one tie cell and one cell of each of the twelve types below,
+13 cells in two rows, 28.5 um by 5.4 um.
+
+==========  ===============  ==========================================
+Type        Cell             Typical use in a late fix
+==========  ===============  ==========================================
+inv         ``inv_2``        invert a condition or an enable
+buf         ``buf_4``        drive a long or heavy net that a change
+                             creates, or split a load from a critical
+                             net
+nand2       ``nand2_2``      gate or combine two conditions
+nor2        ``nor2_2``
+and2        ``and2_2``
+or2         ``or2_2``
+aoi21       ``a21oi_2``      a three-input term in one cell (an enable
+oai21       ``o21ai_2``      with a qualifier, a set or clear term)
+xor2        ``xor2_2``       invert under control, compare, parity
+xnor2       ``xnor2_2``
+mux2        ``mux2_2``       select between the old and the new
+                             behaviour, or hold a value
+dff         ``dfrtp_2``      a new state bit, with the asynchronous
+                             reset that the design's control registers
+                             use
+tie         ``conb_1``       ties the module's inputs
+==========  ===============  ==========================================
+
+Drive strength 2 is chosen for the logic because a spare may have to drive
+a wire as long as the distance bound below. At the flow's wire values (0.14
+fF/um on met2, 0.21 on met3) 300 um of wire is about 55 fF before the pins
+it reaches. At the slow corner the ``_1`` versions of ``a21oi``, ``o21ai``
+and ``xor2`` allow only 45 to 48 fF, and the ``_2`` versions of the gates 76
+to 86 fF. A larger
+drive would add input load and leakage for no need. The buffer is ``buf_4``
+(353 fF), since re-driving a long net is what a spare buffer is for. The
+flop is ``dfrtp_2``, to match the logic's drive.
+
+Size
+~~~~
+
+84 modules of 13 cells give 1,092 spare cells: 84 of each type and 84 tie
+cells, 10,825 um² of cell area. The first revision of release 1.0 placed
+63,289 standard cells without taps and fill, so the spares add 1.7% to that
+count, inside the 1% to 2% a production block keeps. Modules of this size
+put every type within reach of every region of logic; more modules of
+fewer types would need a larger distance bound for the rarer types.
+
+Placement
+~~~~~~~~~
+
+The core is cut into 12 x 6 bins of 243.1 x 241.2 um. Every bin that holds
+a register gets one module. The remaining modules are dealt out in
+proportion to each bin's cell area, by largest remainder, so the dense
+datapath of the central band gets up to three modules a bin. In a bin with
+n modules the cells are cut from west to east into n slices of equal cell
+area, and each module goes to the centre of cell area of its slice.
+
+A module must not go into a macro's halo, the channels between paired
+macros or the soft blockages over the channel mouths. Each of those is
+widened by half a module and 5 um, and a module whose centre falls inside
+one moves to the nearest free point. Modules also keep 2 um clear of each
+other. The modules are numbered from south-west to north-east in bands of
+100 um.
+
+The distance bound is 300 um, Manhattan, from the centre of any register to
+the centre of the nearest spare of each type. The read-address registers
+sit in the 60 um channels between paired macros, which are 397.5 um long and
+closed to spares, so a register in the middle of a channel lies about 200 um
+from the nearest open ground before the walk to a module. 300 um leaves
+room for that and stays within the capacitance limits of the chosen drives
+(above). The check fails above the bound.
+
+Tie-off and protection
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Every input of a module is tied to the ``LO`` output of its own
+  ``conb_1``, the flop's ``D``, ``CLK`` and ``RESET_B`` included. The
+  ``HI`` output stays open. Outputs stay open. A constant net has no
+  transition, and its 26 pins load the ``LO`` output far below its 1.79 pF
+  limit.
+* With every input low, each gate's output sits at a fixed level, and the
+  flop is held in reset with ``Q`` at 0 and no clock. The spares draw
+  leakage only.
+* Names: ``spare_mNN_TYPE`` for the cells, ``spare_mNN_tie`` for the tie
+  cell and ``spare_mNN_lo`` for its net.
+* Every spare but the flops, and every tie net, is marked dont_touch when it
+  is inserted. The clock tree builder stops on a dont_touch flop, so the
+  flops are marked only once the trees stand, in the clock tree stage. From
+  then on neither repair nor the ECO rounds may resize, buffer or remove
+  them.
+* The spare flops are neither clocked nor scanned: they add no clock load
+  and no scan length. Their tied ``CLK`` pins show as unclocked register
+  pins in timing, and the flow's constraint checks allow exactly those
+  (``flow/spare_pins.tcl``).
+
+A later change that uses a spare flop must connect ``CLK`` to a leaf net of
+the tree of its clock near the module, ``RESET_B`` to that domain's
+synchronized reset, and ``D`` to its logic, and then time hold and skew on
+that leaf. The flop stays outside the scan chains unless the change also
+stitches it in. The ECO notes (section Metal-only changes) describe how a
+change finds and connects spares.
+
+Check
+~~~~~
+
+``make check-spares`` (base) and ``make check-spares-eco`` (second revision)
+read the final DEF and netlist and fail on:
+
+* a planned spare that is missing or has another cell type, or a spare
+  outside the plan;
+* a spare more than 40 um from its module's planned centre (legalization
+  moves cells a few microns), and for the second revision any spare whose
+  place or orientation differs from the base;
+* a spare input that is not on its own module's tie net, in the DEF or in
+  the netlist;
+* a spare output with a load, in the DEF or in the netlist;
+* a register farther than 300 um from the nearest spare of some type.
+
+``make check-spares-test`` writes a copy of the base DEF or netlist with one
+fault of each kind (a moved cell, a missing module, an open input, a loaded
+output, in each view) and one run with a bound of 100 um, and expects each
+to fail with its own message. ``make spare-maps`` writes the spare-cell map
+of each revision (``spare_map.csv``: instance, type, cell, module,
+lower-left corner, orientation and tie net) beside its layout.
 
 Clock trees
 -----------
