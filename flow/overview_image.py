@@ -19,6 +19,8 @@ UNITS = [
 OTHER_COLOR = 0x808080
 MACRO_COLOR = 0xdcbeff
 PIN_COLOR = 0xffe119
+SPARE_COLOR = 0x000000
+SPARE_MARK_UM = 20  # half the side of the square drawn over each spare module
 
 # CELL SIZES
 sizes = {}
@@ -40,6 +42,7 @@ other = layout.layer(50, 0)
 macro = layout.layer(51, 0)
 pins = layout.layer(52, 0)
 die = layout.layer(53, 0)
+spares = layout.layer(54, 0)
 
 components = {}
 pin_points = []
@@ -110,7 +113,23 @@ for _ in range(8):
         break
     unit_of.update(updates)
 
+# SPARE MODULES
+# Each module of spare cells is drawn as one black square over its cells,
+# large enough to see beside the units.
+modules = {}
 for name, box in components.items():
+    match = re.match(r"spare_(m\d+)_", name)
+    if match:
+        modules[match.group(1)] = modules.get(match.group(1), pya.Box()) + box
+half_mark = SPARE_MARK_UM * dbu_per_micron
+for box in modules.values():
+    centre = box.center()
+    top.shapes(spares).insert(pya.Box(centre.x - half_mark, centre.y - half_mark,
+                                      centre.x + half_mark, centre.y + half_mark))
+
+for name, box in components.items():
+    if name.startswith("spare_"):
+        continue
     if box.width() > 100 * dbu_per_micron:
         target = macro
     else:
@@ -130,7 +149,8 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 colors = {layout.get_info(index).layer: color for index, color in
           [(layers[unit], color) for unit, color in UNITS] +
-          [(other, OTHER_COLOR), (macro, MACRO_COLOR), (pins, PIN_COLOR), (die, 0x000000)]}
+          [(other, OTHER_COLOR), (macro, MACRO_COLOR), (pins, PIN_COLOR), (die, 0x000000),
+           (spares, SPARE_COLOR)]}
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current().dup()
