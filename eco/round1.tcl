@@ -1,9 +1,12 @@
 # ROUND 1: SIZING
-# The starting point misses by 0.17 ns on nine LMS product endpoints of the
-# weight estimator, five DFE tap updates, one weight multiply and one
-# interpolator input. Wire is under 0.04 ns on each of them, and the cells
-# are mostly of the smallest drives, so the cells on those paths are sized
-# up and nothing is added.
+# On the base of release 1.1 the starting point misses 12.019 ns by 0.24 ns
+# on 29 endpoints: fifteen weight multiplies of the weight estimator, twelve
+# LMS product and weight updates, one lock metric and one interpolator input
+# (run record 032). Release 1.0's base missed by 0.17 ns on sixteen of the
+# same kinds (run record 011). Wire is under 0.05 ns on each of them, and the
+# cells are mostly of the smallest drives, so the cells on those paths are
+# sized up and nothing is added. The spare cells are dont_touch in the
+# database and stay as they are.
 source [file join [file dirname [info script]] common.tcl]
 read_stage $::env(ECO_IN) slow
 freeze_tree_and_registers

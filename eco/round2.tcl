@@ -1,9 +1,11 @@
 # ROUND 2: SIZING ON THE EXTRACTED ROUND 1
-# Round 1 met its 0.03 ns margin on its own estimate, but the 173 nets it
-# rerouted came out a few fF heavier, and a side branch of the lane 1 LMS
-# product that it had left alone ends 0.02 ns short. This round sizes again
-# from round 1's extraction, with a margin of 0.05 ns, the step that round 1
-# saw between estimate and extraction.
+# Sizing meets its margin on its own estimate of the nets it reroutes, and
+# those come out a few fF heavier once extracted. On release 1.0's base,
+# round 1 ended 0.02 ns short on a side branch of the lane 1 LMS product
+# that it had left alone; on release 1.1's it ends 0.028 ns over, short of
+# the 0.05 ns margin that 1.0's round 1 saw lost between estimate and
+# extraction. This round sizes again from round 1's extraction with that
+# margin.
 source [file join [file dirname [info script]] common.tcl]
 read_stage $::env(ECO_IN) slow
 freeze_tree_and_registers
