@@ -28,3 +28,10 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 027,cdd2e3a,signoff,6,44610,0.311,0.000,0.093,0,0,4314688,50.8,--release on the first revision; SIGNOFF PASS; folded into record 025
 028,cdd2e3a,signoff,6,44610,0.047,0.000,0.093,0,0,4314688,50.8,--release on the second revision; SIGNOFF FAIL: the command's mutant bench did not start (Text file busy); folded into record 025
 029,cdd2e3a,signoff,6,44610,0.047,0.000,0.093,0,0,4314688,50.8,--release on the second revision repeated unchanged; SIGNOFF PASS; folded into record 025
+030,ae221ca,signoff,6,44610,0.625,0.000,0.084,0,0,4314688,51.2,first spare-cell layout (240 um bins from the corner; stage uncommitted); 30 checks pass; record fails against release 1.0; replaced by equal bins
+031,ae221ca,signoff,6,44610,0.144,0.000,0.084,0,0,4314688,51.2,same layout timed at 12.019 ns (--only timing); slack passes; folded into record 030
+032,af31702,signoff,6,44610,-0.241,-1.951,0.084,0,0,4314688,50.8,release 1.1 base timed at 12.019 ns (--only timing); 28 endpoints fail
+033,af31702,signoff,6,44610,0.240,0.000,0.086,0,0,4314688,50.8,release 1.1 first revision with 84 spare modules; whole sign-off with --record; SIGNOFF PASS (30 checks)
+034,81fc86e,eco,6,44610,0.028,0.000,0.086,0,0,4314688,50.8,ECO round 1 sizing on the 1.1 base; own timing; 85 cells resized; folded into record 032
+035,81fc86e,eco,6,44610,0.037,0.000,0.086,0,0,4314688,50.8,ECO round 2 sizing; own timing; 122 cells disturbed against the base; folded into record 032
+036,81fc86e,signoff,6,44610,0.038,0.000,0.086,0,0,4314688,50.9,release 1.1 second revision after rounds 034 and 035; whole sign-off with --record; SIGNOFF PASS (31 checks); 121 resized and 35 moved of 64963

@@ -1,29 +1,29 @@
 name,figure,value
 rdfe,bench_cycles_per_symbol,8
-rdfe,cell_area_um2,574420
+rdfe,cell_area_um2,578228
 rdfe,core_area_um2,4.22148e+06
 rdfe,die_area_um2,4.31469e+06
 rdfe,excepted_endpoints,5258
 rdfe,exceptions,8
-rdfe,hold_slack_ns,0.092971
+rdfe,hold_slack_ns,0.085778
 rdfe,max_delays_ns,77.5
 rdfe,period_ns,12.5
-rdfe,power_mw,123.008
-rdfe,setup_slack_ns,0.311173
+rdfe,power_mw,122.419
+rdfe,setup_slack_ns,0.239617
 rdfe,synth_cells,44610
 rdfe,timed_endpoints,29054
-rdfe,wire_length_um,2.66822e+06
+rdfe,wire_length_um,2.68233e+06
 rdfe_eco,bench_cycles_per_symbol,8
-rdfe_eco,cell_area_um2,574715
+rdfe_eco,cell_area_um2,578459
 rdfe_eco,core_area_um2,4.22148e+06
 rdfe_eco,die_area_um2,4.31469e+06
 rdfe_eco,excepted_endpoints,5258
 rdfe_eco,exceptions,8
-rdfe_eco,hold_slack_ns,0.092982
+rdfe_eco,hold_slack_ns,0.085732
 rdfe_eco,max_delays_ns,76.057
 rdfe_eco,period_ns,12.019
-rdfe_eco,power_mw,126.016
-rdfe_eco,setup_slack_ns,0.047056
+rdfe_eco,power_mw,125.403
+rdfe_eco,setup_slack_ns,0.037509
 rdfe_eco,synth_cells,44610
 rdfe_eco,timed_endpoints,29054
-rdfe_eco,wire_length_um,2.66856e+06
+rdfe_eco,wire_length_um,2.68249e+06
