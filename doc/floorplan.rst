@@ -258,9 +258,10 @@ Placement
 ~~~~~~~~~
 
 The core is cut into 12 x 6 bins of 243.1 x 241.2 um. Every bin that holds
-a register gets one module. The remaining modules are dealt out in
-proportion to each bin's cell area, by largest remainder, so the dense
-datapath of the central band gets up to three modules a bin. In a bin with
+a register gets one module: 51 of the 72 bins in the base of run 033. The
+remaining 33 modules are dealt out in proportion to each bin's cell area, by
+largest remainder, so the dense datapath of the central band gets up to
+three modules a bin (15 bins with three, 3 with two, 33 with one). In a bin with
 n modules the cells are cut from west to east into n slices of equal cell
 area, and each module goes to the centre of cell area of its slice.
 
@@ -272,12 +273,17 @@ other. The modules are numbered from south-west to north-east in bands of
 100 um.
 
 The distance bound is 300 um, Manhattan, from the centre of any register to
-the centre of the nearest spare of each type. The read-address registers
-sit in the 60 um channels between paired macros, which are 397.5 um long and
+the centre of the nearest spare of each type. Address registers of the
+sample reader and writer sit in the 60 um channels between paired macros, which are 397.5 um long and
 closed to spares, so a register in the middle of a channel lies about 200 um
-from the nearest open ground before the walk to a module. 300 um leaves
-room for that and stays within the capacitance limits of the chosen drives
-(above). The check fails above the bound.
+from the nearest open ground before the walk to a module. 300 um leaves room
+for that and stays within the capacitance limits of the chosen drives
+(above). The check fails above the bound. In the base of run 033 the largest
+distance is 252.4 um, to a ``mux2`` from a write-address register of the
+sample writer in the channel between the south macros of branches 3 and 1,
+and 223.8 to 247.8 um for the other types. Two modules whose bins' centres
+of area fell inside a north macro moved 126 and 135 um to the north strip;
+the others moved at most 42 um.
 
 Tie-off and protection
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -4,10 +4,11 @@ Coimbra-RDFE integration
 Coimbra-RDFE is one flat sky130hd block (``rdfe``), 2937.56 x 1468.80 um,
 with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. It comes in
 two revisions. The first runs ``core_clk`` at 80 MHz and was signed off in
-run 008. The second runs it at 83.2 MHz and was made from the routed first
-revision by a timing ECO that only resizes cells. To the chip the two differ
-only in the clock period, because pins, outline, power grid and clock tree
-are the same in both. Ports and registers are described in the interface
+run 033 (release 1.1; run 008 in release 1.0). The second runs it at 83.2
+MHz and was made from the routed first revision by a timing ECO that only
+resizes cells (run 036; run 015 in 1.0). To the chip the two differ only in
+the clock period, because pins, outline, power grid, clock tree and spare
+cells are the same in both. Ports and registers are described in the interface
 document (*Coimbra-RDFE interface*).
 
 Hand-off views
@@ -73,18 +74,20 @@ revisions adds the 100 ps to the setup and hold uncertainty of the paths
 from ``core_clk`` to ``axi_clk`` and back, so the block closes for any skew
 inside the bound.
 
-Inside the block, the sign-off of run 006 (the layout that run 008 signed
-off) gives a clock latency of 2.564 ns and a skew of 0.248 ns at the slow
-corner, with a clock slew of 98 ps. Timed with wires estimated from the
-placement, the same trees give these mean arrivals at the registers
-(*Coimbra-RDFE floorplan and clocking*, Clock trees).
+Inside the block, the sign-off of run 033 (release 1.1) gives these mean
+arrivals at the registers that face the ports, with the largest spread of
+one such register from the mean, and a clock slew of at most 98.5 ps at
+the typical corner:
 
-=====================  =======  =======
-Mean register arrival  ss (ns)  ff (ns)
-=====================  =======  =======
-``core_clk``           2.613    1.052
-``axi_clk``            2.587    0.965
-=====================  =======  =======
+=====================  =======  =======  ======================
+Mean register arrival  ss (ns)  ff (ns)  Largest spread, ss (ns)
+=====================  =======  =======  ======================
+``core_clk``           2.448    0.911    0.222
+``axi_clk``            2.493    0.910    0.079
+=====================  =======  =======  ======================
+
+Release 1.0's trees (run 025) gave 2.564 and 2.554 ns at ss. The ECO of the
+second revision leaves the trees as they are.
 
 Resets
 ------
@@ -171,15 +174,15 @@ are the supply pins of the abstract. The chip must feed both ends of each
 met5 strap of both nets, 1 um inside the west and east edges, which gives
 104 feed points a net. The sign-off drop analysis assumes these feeds.
 
-The static drop inside the block is 0.38% (6.9 mV) on each rail against the
-3% limit at 80 MHz (run 008), and 0.39% (7.1 mV) at 83.2 MHz (run 015). The
+The static drop inside the block is 0.38% (6.8 mV) on each rail against the
+3% limit at 80 MHz (run 033), and 0.39% (7.0 mV) at 83.2 MHz (run 036). The
 remaining 2.61% (3% less 0.39%) is left to the chip's grid up to the feed
 points. The drop analysis takes each SRAM at a fixed 6 mW, the figure of
 the sign-off limits.
 
-The power on the workload run is 123.0 mW at 80 MHz (run 008) and 126.0 mW
-at 83.2 MHz (run 015). At 80 MHz the power analysis puts 72.7 mW in the
-SRAMs (run 006). That is more than the 48 mW that the drop analysis assumes
+The power on the workload run is 122.4 mW at 80 MHz (run 033) and 125.4 mW
+at 83.2 MHz (run 036). At 80 MHz the power analysis puts 72.7 mW in the
+SRAMs (run 033), an estimate from their typical-only view. That is more than the 48 mW that the drop analysis assumes
 for the eight macros together.
 
 Scan
@@ -205,9 +208,35 @@ For shift the tester drives ``clk`` and ``axi_aclk`` at 25 MHz (40 ns) in
 phase and holds ``scan_en`` and ``test_mode`` at 1 and both reset pins high.
 ``scan_en`` also opens the clock gates. The shift-mode SDC holds ``scan_en``
 and ``test_mode`` at 1 by case analysis, and the functional SDC holds both
-at 0. Shift closes with +7.561 ns of setup, +7.073 ns of recovery (from
-``rst_n``) and +0.093 ns of hold slack (run 008), and the project's scan
+at 0. Shift closes with +9.708 ns of setup, +9.609 ns of recovery (from
+``rst_n``) and +0.086 ns of hold slack (run 033), and the project's scan
 shift check passes on the routed netlist.
+
+Spare cells
+-----------
+
+From release 1.1 both revisions carry 84 modules of tied-off spare cells,
+1,092 cells and 10,825 um² of cell area, spread over the logic, so that a
+logic change found after the masks can be made in the metal layers of the
+block (floorplan and clocking notes, section Spare cells). To the chip:
+
+* They have no function. Every spare input is tied low inside the block by
+  a tie cell of its module, and every spare output is open. No port, pin,
+  budget or timing arc of the block depends on them.
+* They draw leakage only. From the Liberty tables, all 84 modules together
+  leak about 4.6 nW at tt_025C_1v80 and 6.3 uW at ss_100C_1v60, and none of
+  their nets switches.
+* They add no clock load and no scan length. The spare flops' clock pins
+  are tied low and they are on no chain, so the clock trees, the insertion
+  delays and the chain lengths above include no spare. Timing tools list
+  the 84 spare ``CLK`` pins as unclocked register pins, which the block's
+  own checks allow by name; the chip's SDC needs no entry for them.
+* The block's netlist view lists them as ordinary cells (``spare_mNN_*``),
+  so chip-level LVS needs nothing special.
+
+A change that uses spares is a change of the block. It goes through the
+block's own flow (ECO notes, section Metal-only changes), and the spare-cell
+map of each revision (``make spare-maps``) says where each spare stands.
 
 Limits of the timing figures
 ----------------------------
@@ -216,7 +245,7 @@ The SRAM has a typical-only timing view (TT, 1.8 V, 25 C). It is used at all
 corners with a derate of 10% on its delays, in the block's sign-off and in
 the timing models alike, so any timing figure on a path through an SRAM is
 an estimate. The SRAMs are black boxes to the block's DRC and LVS, and metal
-density was not checked (run 008). The chip-level checks must therefore
+density was not checked (runs 033 and 036). The chip-level checks must therefore
 include the SRAM layouts.
 
 Equivalence and unknown values
@@ -264,11 +293,12 @@ Cells                      as routed               cells on failing paths
                                                    resized, none added
 Pins, outline, power       as routed               equal
 grid, clock tree, macros
-Setup slack at ss          +0.311 ns               +0.047 ns
-Hold slack at ff           +0.093 ns               +0.093 ns
-Power on the workload      123.0 mW                126.0 mW
+Spare cells                84 modules              the same, untouched
+Setup slack at ss          +0.240 ns               +0.038 ns
+Hold slack at ff           +0.086 ns               +0.086 ns
+Power on the workload      122.4 mW                125.4 mW
 Static drop                0.38%                   0.39%
-Sign-off                   run 008                 run 015
+Sign-off                   run 033                 run 036
 =========================  ======================  ======================
 
 The shorter period costs 0.47 ns on core paths and 0.93 ns on ``axi_clk``

@@ -17,48 +17,89 @@ The eight SRAMs (lilac) stand in two rows of four. Between them lie the DFE
 reader (orange) beside the SRAM columns, the register file (cyan), and the
 sample writer (purple) along the south edge and beside the SRAMs. Pins are
 yellow. Cells between registers are coloured by the unit of most of their
-neighbours.
+neighbours. Each black square is one of the 84 modules of tied-off spare
+cells, drawn larger than it is (a module is 28.5 x 5.4 um).
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of the block. Both revisions are signed off. A clean
-checkout of commit `cdd2e3a` rebuilt both with `make signoff`, and the
-sign-off command then gave `SIGNOFF PASS` with `--release` on each: run 027
-for the first revision (80 MHz) and run 029 for the second (83.2 MHz) (run
-record 025). Run 028, the first `--release` run of the second revision,
-failed because the command could not start its own mutant bench (`Text file
-busy`), and the same run repeated unchanged passed. The first release build,
-from commit `df070d4`, gave the same verdicts and figures (run record 019).
-Later commits change documents and records, and add a second form of one
-mutant to the mutant proof (run record 023). None touches the RTL, the
-constraints or the layout.
+Release 1.1 adds 84 modules of tied-off spare cells to the base layout
+(1,092 cells, 1.7% of the standard cells), spread over the logic, so that a
+logic change found after the masks can be made in the metal layers alone.
+Both revisions were closed again on the new base. RTL, constraints,
+outline, pins, macro field and power grid are those of release 1.0. The
+plan and its numbers are in `doc/floorplan.rst` (section Spare cells), the
+way a later change uses the spares in `doc/eco.rst` (section Metal-only
+changes), and what they mean to the chip in `doc/integration.rst`.
+
+Both revisions are signed off on the new base: `SIGNOFF PASS` for the first
+revision in run 033 and for the second in run 036 (commits `af31702` and
+`81fc86e`). The release build from a clean checkout (`make signoff`, then
+`--release` on both configurations) has not been run yet at this commit.
+
+Release 1.0 stays buildable from commit `cdd2e3a` (run record 025): its
+scripts are unchanged there, and nothing in this release rewrites its
+records.
+
+| Spare cells | Value |
+|---|---|
+| Modules | 84, one per bin of 243.1 x 241.2 um that holds registers (51) and 33 more by cell area |
+| Cells | 84 each of `inv_2`, `buf_4`, `nand2_2`, `nor2_2`, `and2_2`, `or2_2`, `a21oi_2`, `o21ai_2`, `xor2_2`, `xnor2_2`, `mux2_2`, `dfrtp_2`, and 84 `conb_1` ties: 1,092 cells, 10,825 um² |
+| Share | 1,092 of the base's 64,963 standard cells without taps and fill (1.7%) |
+| Distance bound | every register within 300 um (Manhattan) of a spare of each type; largest 252.4 um (run 033) |
+| Tie-off | every input on its module's `conb_1` `LO`, outputs open, flops held in reset, neither clocked nor scanned |
+| Check | `make check-spares` and `check-spares-eco`, each fault kind shown failing (`make check-spares-test`) |
+| Maps | `make spare-maps`: `build/pnr/spare_map.csv` and `build/eco/spare_map.csv` |
+
+What the spares cost, against release 1.0 (runs 025 and 026 against runs
+033 and 036, each a whole sign-off run; paths through the SRAMs are
+estimates):
+
+| Figure | 1.0, 80 MHz | 1.1, 80 MHz | 1.0, 83.2 MHz | 1.1, 83.2 MHz |
+|---|---|---|---|---|
+| Placed standard cells | 63,289 | 64,963 | 63,289 | 64,963 |
+| Cell area | 574,420 um² | 578,228 um² | 574,715 um² | 578,459 um² |
+| Utilization | 50.76% | 50.85% | 50.76% | 50.85% |
+| Wire length | 2,668,215 um | 2,682,325 um | 2,668,558 um | 2,682,487 um |
+| Setup at ss | +0.311 ns | +0.240 ns | +0.047 ns | +0.038 ns |
+| Hold at ff | +0.093 ns | +0.086 ns | +0.093 ns | +0.086 ns |
+| Leakage (power corner) | 0.076390 mW | 0.076394 mW | 0.076390 mW | 0.076394 mW |
+| Power on the workload | 123.0 mW | 122.4 mW | 126.0 mW | 125.4 mW |
+
+The spares themselves add 10,825 um², 4.6 nW of leakage at tt_025C_1v80
+(6.3 uW at ss_100C_1v60) and no switching power. The rest of the change
+comes from the new layout: legalization around the modules gave the clock
+trees and repair another start, which ended with fewer repair cells, less
+power and 0.071 ns less setup slack at 80 MHz, and left the base 0.07 ns
+further from 83.2 MHz than 1.0's (run record 033).
 
 ## Targets and results
 
-The second revision is the routed first revision after two timing ECO
-rounds that resize 91 cells. Figures come from the release runs of commit
-`cdd2e3a` and equal those of runs 008 (commit `c59e486`) and 015 (commit
-`c86e0e6`). Paths through the SRAMs rest on their typical-only timing view
-with a 10% derate, so those figures are estimates.
+Release 1.1. The second revision is the routed first revision after two
+timing ECO rounds that resize 121 cells. Figures come from the whole
+sign-off runs 033 (first revision, commit `af31702`) and 036 (second
+revision, commit `81fc86e`). Paths through the SRAMs rest on their
+typical-only timing view with a 10% derate, so those figures are estimates.
 
 | Target | Specification | First revision, 80 MHz | Run | Second revision, 83.2 MHz | Run |
 |---|---|---|---|---|---|
-| Core clock | 12.5 ns, then 12.019 ns, at ss, 1.60 V, 100 C, 5% OCV | setup +0.311 ns, TNS 0 | 027 | setup +0.047 ns, TNS 0 | 029 |
-| Hold | 50 ps uncertainty, ss and ff | +0.093 ns (ff) | 027 | +0.093 ns (ff) | 029 |
-| Scan shift mode | 40 ns | setup +7.561 ns, recovery +7.073 ns, hold +0.093 ns | 027 | setup +7.560 ns, recovery +7.073 ns, hold +0.093 ns | 029 |
-| Late change | by timing ECO, at most 3% of cells disturbed | | | 91 of 63,289 cells resized (0.14%), none added | 025, 029 |
-| Throughput | 8 cycles per symbol | 8.0 (`FIGURE cycles_per_symbol`) | 027 | 8.0 | 029 |
-| Cells | planned 38,000, limit 76,000 | 44,610 at six fingers | 027 | 44,610 | 029 |
-| Utilization at the floorplan | 46% | 46.0% | 006 | same layout | |
-| Outline | 2:1, die area 4,310,000 to 4,315,000 um² | 2937.56 x 1468.80 um, 4,314,688 um² | 027 | same | 029 |
-| Static IR drop | 3% per rail, SRAMs at 6 mW | 0.38% (6.9 mV) | 027 | 0.39% (7.1 mV) | 029 |
-| Power (workload) | none | 123.0 mW | 027 | 126.0 mW | 029 |
-| DRC, LVS | clean | 0 markers, clean (SRAMs as black boxes) | 027 | same | 029 |
-| Scan | 8 chains, full scan | 750 to 751 flops (core), 453 (AXI), all shift true at 25 MHz | 025 | same | 025 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back within 3.2 ps | 016, 025 | built, read back within 3.2 ps | 016, 025 |
+| Core clock | 12.5 ns, then 12.019 ns, at ss, 1.60 V, 100 C, 5% OCV | setup +0.240 ns, TNS 0 | 033 | setup +0.038 ns, TNS 0 | 036 |
+| Hold | 50 ps uncertainty, ss and ff | +0.086 ns (ff) | 033 | +0.086 ns (ff) | 036 |
+| Scan shift mode | 40 ns | setup +9.708 ns, recovery +9.609 ns, hold +0.086 ns | 033 | setup +9.708 ns, recovery +9.609 ns, hold +0.086 ns | 036 |
+| Late change | by timing ECO, at most 3% of cells disturbed | | | 122 of 64,963 cells (0.19%): 121 resized, 35 moved, none added | 032, 036 |
+| Spare cells | metal-only changes after the masks | 84 modules, 1,092 cells (1.7%), every register within 300 um of each type (largest 252.4 um) | 033 | the same spares, untouched by the rounds | 036 |
+| Throughput | 8 cycles per symbol | 8.0 (`FIGURE cycles_per_symbol`) | 033 | 8.0 | 036 |
+| Cells | planned 38,000, limit 76,000 | 44,610 synthesized at six fingers | 033 | 44,610 | 036 |
+| Utilization at the floorplan | 46% | 46.0% (`make check-floorplan`) | 033 | same layout | |
+| Outline | 2:1, die area 4,310,000 to 4,315,000 um² | 2937.56 x 1468.80 um, 4,314,688 um² | 033 | same | 036 |
+| Static IR drop | 3% per rail, SRAMs at 6 mW | 0.38% (6.8 mV) | 033 | 0.39% (7.0 mV) | 036 |
+| Power (workload) | none | 122.4 mW | 033 | 125.4 mW | 036 |
+| DRC, LVS | clean | 0 markers, clean (SRAMs as black boxes) | 033 | same | 036 |
+| Scan | 8 chains, full scan | 750 to 751 flops (core), 453 (AXI), all shift true at 25 MHz; spare flops on no chain | 033 | same | 036 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back within 4.1 ps | 033 | built, read back within 4.1 ps | 036 |
 
-Run commits: 006 `f127d73`, 008 `c59e486`, 011 and 015 `c86e0e6`, 016
-`cd3a6df`, 019 to 022 `df070d4`, 025 to 029 `cdd2e3a` (`runs/runs.csv`).
+Release 1.0's figures (runs 025 to 029, commit `cdd2e3a`) are in the cost
+table above and in run record 025. Run commits: 030 and 031 `ae221ca`, 032
+and 033 `af31702`, 034 to 036 `81fc86e` (`runs/runs.csv`).
 
 ## Status
 
@@ -69,14 +110,20 @@ Closed:
   and on both netlists.
 - Constraints for both modes, synthesis, floorplan, power grid, scan,
   clock trees, routing and GDS at full size.
-- The first revision at 80 MHz: `SIGNOFF PASS` (run 008), and the project's
-  own scan shift, reset and floorplan checks pass.
+- The first revision at 80 MHz: `SIGNOFF PASS` (run 033 in release 1.1,
+  run 008 in 1.0), and the project's own scan shift, reset, floorplan and
+  spare-cell checks pass on it.
 - The second revision at 83.2 MHz: two sizing rounds on the routed first
-  revision, each netlist proved equal to the RTL, `SIGNOFF PASS` (run 015)
-  with the frozen check of pins, outline, clock tree, logic and met5, and the
-  own checks (scan shift, reset, floorplan, grid below met5, clock wiring) on
-  its netlist and DEF. The rounds and their figures are in `doc/eco.rst`. The timing ECO
-  changes no RTL and no test, so `eco/` holds no patch.
+  revision, each netlist proved equal to the RTL, `SIGNOFF PASS` (run 036 in
+  release 1.1, run 015 in 1.0) with the frozen check of pins, outline, clock
+  tree, logic and met5, and the own checks (scan shift, reset, floorplan,
+  grid below met5, clock wiring, spare cells) on its netlist and DEF. The
+  rounds and their figures are in `doc/eco.rst`. The timing ECO changes no
+  RTL and no test, so `eco/` holds no patch.
+- Spare cells in both revisions: 84 tied-off modules inserted by a stage of
+  the flow, a check that fails on a missing or moved module, an open input,
+  a loaded output or a register beyond the distance bound, each fault shown
+  failing, and the spare-cell maps (`make spare-maps`).
 - Hand-off views of both revisions (`make views REV=base|eco`), read back
   against the flat block, and integration notes in `doc/integration.rst`.
 - A deterministic directed run drives the DFE feedback past the 22-bit
@@ -108,9 +155,16 @@ Open:
   engine's delay accumulators) and the index guards on the DFE tap bank.
   The four-state reset run is the evidence that no control output is
   unknown after reset.
-- The ECO's detailed route also rewired 22 signal nets beside the changed
-  cells, which were not held. No clock net changed (`make eco-check-wires`,
-  `doc/eco.rst`).
+- The ECO's detailed route also rewired 27 signal nets beside the changed
+  cells, which were not held (22 in release 1.0). No clock net changed
+  (`make eco-check-wires`, `doc/eco.rst`).
+- Spare cells: no metal-only change has been made with them, so the steps
+  in `doc/eco.rst` (section Metal-only changes) are untried. The distance
+  bound is measured between cell centres, not along a routed wire. The
+  spare flops are on no scan chain, so a change that uses one adds an
+  untested flop unless it also stitches it in.
+- Release 1.1: the build from a clean checkout and the `--release` runs
+  have not been made yet.
 
 ## Building and testing
 
@@ -123,12 +177,14 @@ design description, bench, coverage and mutants, synthesizes and places the
 block with its flow checks, holds the placed design to the floorplan and scan
 targets, runs the scan shift and reset simulations, proves the placed netlist
 equal to the RTL and runs the sign-off command's early checks on the placed
-DEF. It also plays the directed feedback-width case and proves the two
-surviving mutants unseen with the formal tool `sby`. It prints
-`N passed, N failed`.
+DEF. It also plays the directed feedback-width case, proves the two
+surviving mutants unseen with the formal tool `sby`, and routes the base to
+run the spare-cell check and its test. It prints `N passed, N failed`.
 
-`make place` builds the layout through detailed placement in `build/`, and
-`make final` to GDS. `make eco` runs the timing ECO rounds of the second
+`make place` builds the layout through detailed placement in `build/`, the
+spare cells included, and `make final` to GDS. `make check-spares` holds
+the routed base to the spare-cell plan and `make spare-maps` writes the
+spare-cell map of each revision. `make eco` runs the timing ECO rounds of the second
 revision on that routed database, `make eco-eq` proves each round's netlist
 and `make eco-checks` runs the own checks on it. `make views REV=base` or
 `REV=eco` builds the hand-off views, and `make views-readback` reads them
@@ -150,7 +206,7 @@ as signed off.
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC for the `func` and `shift` modes; `eco/` holds the second revision's `func` |
 | `eco/` | timing ECO rounds of the second revision and their make include |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view stages |
+| `flow/` | floorplan, power grid, scan, placement and spare cells, clock tree, routing and view stages |
 | `tools/` | tool commands, synthesis script, equivalence job |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/` | the project's own checks |
