@@ -5,7 +5,7 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 004,eaa1385,placement,6,46501,-0.034,-0.034,0.231,,,4314688,50,die 2937.56 x 1468.80 um; 45.97% at the floorplan
 005,5632d0d,signoff,6,44588,0.728,0.000,0.099,0,0,4314688,51.0,first route; FAIL on structure gatesim rtl record
 006,f127d73,signoff,6,44610,0.311,0.000,0.093,0,0,4314688,50.8,whole sign-off; 29 pass; gatesim fail (bench reset edge)
-007,70f1f72,signoff,6,44610,,,,,,,,gate-level bench, bench, coverage and mutants on the run 006 netlists; all pass
+007,70f1f72,signoff,6,44610,,,,,,,,"gate-level bench, bench, coverage and mutants on the run 006 netlists; all pass"
 008,c59e486,signoff,6,44610,0.311,0.000,0.093,0,0,4314688,50.8,whole sign-off; SIGNOFF PASS (31 checks)
 009,eaa1385,synthesis,6,46501,,,,,,1940409,,finger count sweep; chosen; synthesized beside run 002 and folded into record 001; numbered 009 after the fact
 010,0bc4b88,signoff,6,44610,,,,,,4314688,50.8,first revision rebuilt; lock placement goals bench pass; die area goal met
@@ -35,3 +35,7 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 034,81fc86e,eco,6,44610,0.028,0.000,0.086,0,0,4314688,50.8,ECO round 1 sizing on the 1.1 base; own timing; 85 cells resized; folded into record 032
 035,81fc86e,eco,6,44610,0.037,0.000,0.086,0,0,4314688,50.8,ECO round 2 sizing; own timing; 122 cells disturbed against the base; folded into record 032
 036,81fc86e,signoff,6,44610,0.038,0.000,0.086,0,0,4314688,50.9,release 1.1 second revision after rounds 034 and 035; whole sign-off with --record; SIGNOFF PASS (31 checks); 121 resized and 35 moved of 64963
+037,591b06c,signoff,6,44610,0.240,0.000,0.086,0,0,4314688,50.8,release 1.1 rebuilt: make signoff from a clean checkout; first revision SIGNOFF PASS (31 checks)
+038,591b06c,signoff,6,44610,0.038,0.000,0.086,0,0,4314688,50.9,same make signoff; second revision SIGNOFF PASS (32 checks); folded into record 037
+039,591b06c,signoff,6,44610,0.240,0.000,0.086,0,0,4314688,50.8,--release on the first revision; SIGNOFF PASS; folded into record 037
+040,591b06c,signoff,6,44610,0.038,0.000,0.086,0,0,4314688,50.9,--release on the second revision; SIGNOFF PASS; folded into record 037
