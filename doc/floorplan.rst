@@ -331,10 +331,13 @@ read the final DEF and netlist and fail on:
 * a spare output with a load, in the DEF or in the netlist;
 * a register farther than 300 um from the nearest spare of some type.
 
-``make check-spares-test`` writes a copy of the base DEF or netlist with one
-fault of each kind (a moved cell, a missing module, an open input, a loaded
-output, in each view) and one run with a bound of 100 um, and expects each
-to fail with its own message. ``make spare-maps`` writes the spare-cell map
+``make check-spares-test`` writes copies of the base DEF or netlist with one
+fault each (a cell moved by 100 um, checked against the plan and as a
+reference for the unchanged DEF; a missing module; an open input and a
+loaded output, in the DEF and in the netlist), runs the check once with a
+bound of 100 um and once with an unknown used spare, and expects each to
+fail with its own message. It also checks that a spare listed as used may
+drive a load. ``make spare-maps`` writes the spare-cell map
 of each revision (``spare_map.csv``: instance, type, cell, module,
 lower-left corner, orientation and tie net) beside its layout.
 

@@ -31,10 +31,12 @@ plan and its numbers are in `doc/floorplan.rst` (section Spare cells), the
 way a later change uses the spares in `doc/eco.rst` (section Metal-only
 changes), and what they mean to the chip in `doc/integration.rst`.
 
-Both revisions are signed off on the new base: `SIGNOFF PASS` for the first
-revision in run 033 and for the second in run 036 (commits `af31702` and
-`81fc86e`). The release build from a clean checkout (`make signoff`, then
-`--release` on both configurations) has not been run yet at this commit.
+Both revisions are signed off on the new base. A clean checkout of commit
+`591b06c` rebuilt both with `make signoff` (status 0, 58 minutes), and the
+sign-off command then gave `SIGNOFF PASS` with `--release` on each: run 039
+for the first revision (80 MHz) and run 040 for the second (83.2 MHz) (run
+record 037). The layouts equal those of runs 033 and 036 byte for byte.
+Later commits change documents and records only.
 
 Release 1.0 stays buildable from commit `cdd2e3a` (run record 025): its
 scripts are unchanged there, and nothing in this release rewrites its
@@ -75,31 +77,33 @@ further from 83.2 MHz than 1.0's (run record 033).
 ## Targets and results
 
 Release 1.1. The second revision is the routed first revision after two
-timing ECO rounds that resize 121 cells. Figures come from the whole
-sign-off runs 033 (first revision, commit `af31702`) and 036 (second
-revision, commit `81fc86e`). Paths through the SRAMs rest on their
-typical-only timing view with a 10% derate, so those figures are estimates.
+timing ECO rounds that resize 121 cells. Figures come from the release runs
+039 and 040 of commit `591b06c`, and from the own checks of the same
+build (record 037); they equal those of the whole sign-off runs 033 (first
+revision, commit `af31702`) and 036 (second revision, commit `81fc86e`). Paths through the SRAMs rest on their typical-only timing view
+with a 10% derate, so those figures are estimates.
 
 | Target | Specification | First revision, 80 MHz | Run | Second revision, 83.2 MHz | Run |
 |---|---|---|---|---|---|
-| Core clock | 12.5 ns, then 12.019 ns, at ss, 1.60 V, 100 C, 5% OCV | setup +0.240 ns, TNS 0 | 033 | setup +0.038 ns, TNS 0 | 036 |
-| Hold | 50 ps uncertainty, ss and ff | +0.086 ns (ff) | 033 | +0.086 ns (ff) | 036 |
-| Scan shift mode | 40 ns | setup +9.708 ns, recovery +9.609 ns, hold +0.086 ns | 033 | setup +9.708 ns, recovery +9.609 ns, hold +0.086 ns | 036 |
-| Late change | by timing ECO, at most 3% of cells disturbed | | | 122 of 64,963 cells (0.19%): 121 resized, 35 moved, none added | 032, 036 |
-| Spare cells | metal-only changes after the masks | 84 modules, 1,092 cells (1.7%), every register within 300 um of each type (largest 252.4 um) | 033 | the same spares, untouched by the rounds | 036 |
-| Throughput | 8 cycles per symbol | 8.0 (`FIGURE cycles_per_symbol`) | 033 | 8.0 | 036 |
-| Cells | planned 38,000, limit 76,000 | 44,610 synthesized at six fingers | 033 | 44,610 | 036 |
-| Utilization at the floorplan | 46% | 46.0% (`make check-floorplan`) | 033 | same layout | |
-| Outline | 2:1, die area 4,310,000 to 4,315,000 um² | 2937.56 x 1468.80 um, 4,314,688 um² | 033 | same | 036 |
-| Static IR drop | 3% per rail, SRAMs at 6 mW | 0.38% (6.8 mV) | 033 | 0.39% (7.0 mV) | 036 |
-| Power (workload) | none | 122.4 mW | 033 | 125.4 mW | 036 |
-| DRC, LVS | clean | 0 markers, clean (SRAMs as black boxes) | 033 | same | 036 |
-| Scan | 8 chains, full scan | 750 to 751 flops (core), 453 (AXI), all shift true at 25 MHz; spare flops on no chain | 033 | same | 036 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back within 4.1 ps | 033 | built, read back within 4.1 ps | 036 |
+| Core clock | 12.5 ns, then 12.019 ns, at ss, 1.60 V, 100 C, 5% OCV | setup +0.240 ns, TNS 0 | 039 | setup +0.038 ns, TNS 0 | 040 |
+| Hold | 50 ps uncertainty, ss and ff | +0.086 ns (ff) | 039 | +0.086 ns (ff) | 040 |
+| Scan shift mode | 40 ns | setup +9.708 ns, recovery +9.609 ns, hold +0.086 ns | 039 | setup +9.708 ns, recovery +9.609 ns, hold +0.086 ns | 040 |
+| Late change | by timing ECO, at most 3% of cells disturbed | | | 122 of 64,963 cells (0.19%): 121 resized, 35 moved, none added | 032, 040 |
+| Spare cells | metal-only changes after the masks | 84 modules, 1,092 cells (1.7%), every register within 300 um of each type (largest 252.4 um) | 037 | the same spares, untouched by the rounds | 037 |
+| Throughput | 8 cycles per symbol | 8.0 (`FIGURE cycles_per_symbol`) | 039 | 8.0 | 040 |
+| Cells | planned 38,000, limit 76,000 | 44,610 synthesized at six fingers | 039 | 44,610 | 040 |
+| Utilization at the floorplan | 46% | 46.0% (`make check-floorplan`) | 037 | same layout | |
+| Outline | 2:1, die area 4,310,000 to 4,315,000 um² | 2937.56 x 1468.80 um, 4,314,688 um² | 039 | same | 040 |
+| Static IR drop | 3% per rail, SRAMs at 6 mW | 0.38% (6.8 mV) | 039 | 0.39% (7.0 mV) | 040 |
+| Power (workload) | none | 122.4 mW | 039 | 125.4 mW | 040 |
+| DRC, LVS | clean | 0 markers, clean (SRAMs as black boxes) | 039 | same | 040 |
+| Scan | 8 chains, full scan | 750 to 751 flops (core), 453 (AXI), all shift true at 25 MHz; spare flops on no chain | 037 | same | 037 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back within 4.1 ps | 037 | built, read back within 4.1 ps | 037 |
 
 Release 1.0's figures (runs 025 to 029, commit `cdd2e3a`) are in the cost
 table above and in run record 025. Run commits: 030 and 031 `ae221ca`, 032
-and 033 `af31702`, 034 to 036 `81fc86e` (`runs/runs.csv`).
+and 033 `af31702`, 034 to 036 `81fc86e`, 037 to 040 `591b06c`
+(`runs/runs.csv`).
 
 ## Status
 
@@ -130,7 +134,9 @@ Closed:
   bound, and a copy with a 22-bit sum fails it (`make
   check-feedback-width-test`, run record 018).
 - Release 1.0: `make signoff` from a clean checkout and `--release` on both
-  configurations pass (run records 019 and 025). `signoff/pending` is empty.
+  configurations pass (run records 019 and 025).
+- Release 1.1: `make signoff` from a clean checkout and `--release` on both
+  configurations pass (run record 037). `signoff/pending` is empty.
 
 RTL freeze: the RTL is frozen at commit `0ade19c`. The block is flat, so
 flat timing across levels does not arise.
@@ -163,8 +169,6 @@ Open:
   bound is measured between cell centres, not along a routed wire. The
   spare flops are on no scan chain, so a change that uses one adds an
   untested flop unless it also stitches it in.
-- Release 1.1: the build from a clean checkout and the `--release` runs
-  have not been made yet.
 
 ## Building and testing
 
