@@ -70,9 +70,10 @@ estimates):
 The spares themselves add 10,825 um², 4.6 nW of leakage at tt_025C_1v80
 (6.3 uW at ss_100C_1v60) and no switching power. The rest of the change
 comes from the new layout: legalization around the modules gave the clock
-trees and repair another start, which ended with fewer repair cells, less
-power and 0.071 ns less setup slack at 80 MHz, and left the base 0.07 ns
-further from 83.2 MHz than 1.0's (run record 033).
+trees and repair another start, which ended with 582 more other cells but
+about 7,000 um² less of their area, less power and 0.071 ns less setup
+slack at 80 MHz (run record 033), and left the base 0.07 ns further from
+83.2 MHz than 1.0's (run record 032).
 
 ## Targets and results
 
