@@ -65,12 +65,15 @@ eq-synth: $(SYNTH_DIR)/rdfe.v
 	$(call eq_job,$(EQ_DIR)/synth,{})
 
 # The placed netlist carries the scan chains: shift is held off and the scan
-# outputs, which the RTL ties low, are left out of both designs.
+# outputs, which the RTL ties low, are left out of both designs. EQ_RTL
+# names the RTL of the revision that the netlist is to equal.
+EQ_RTL ?= $(RTL)
+
 eq-placed: $(SYNTH_DIR)/rdfe.v
 	test -f $(PNR_NETLIST) || { echo "no placed netlist at $(PNR_NETLIST)"; exit 1; }
 	rm -rf $(EQ_DIR)/placed && mkdir -p $(EQ_DIR)/placed/in
 	$(SYNTH_RUN) ref --top rdfe -G FINGERS=$(FINGERS) --lib $(SC_LIB_SLOW) --lib $(SRAM_LIB) --threads $(THREADS) \
-	  --remove-port scan_out -o $(EQ_DIR)/placed/in/ref.v --findings $(EQ_DIR)/placed/ref.found $(RTL)
+	  --remove-port scan_out -o $(EQ_DIR)/placed/in/ref.v --findings $(EQ_DIR)/placed/ref.found $(EQ_RTL)
 	python3 tools/drop_output.py scan_out $(PNR_NETLIST) $(EQ_DIR)/placed/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(EQ_DIR)/placed/in/
 	$(call eq_job,$(EQ_DIR)/placed,{scan_en: 0})
