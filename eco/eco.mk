@@ -45,9 +45,11 @@ $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(if $(filter 1,$
 
 # EXTRACTION AND FIGURES OF EACH STAGE
 # The extraction runs in OpenROAD's OpenRCX, the engine of the sign-off
-# extraction (see tools/README.rst).
+# extraction (see tools/README.rst). Its date line is dropped, so that the
+# next round reruns only when the parasitics change.
 $(ECO_DIR)/%_max.spef $(ECO_DIR)/%_min.spef &: $(ECO_DIR)/%.odb eco/extract.tcl
 	$(call eco_stage_run,ECO_STAGE=$* openroad -no_init -no_splash -threads $(THREADS) -exit eco/extract.tcl,$*_extract)
+	sed -i '/^\*DATE /d' $(ECO_DIR)/$*_max.spef $(ECO_DIR)/$*_min.spef
 
 $(ECO_DIR)/%_slow.txt: $(ECO_DIR)/%_max.spef eco/report.tcl $(ECO_COMMON)
 	$(call eco_stage_run,ECO_STAGE=$* ECO_CORNER=slow $(PNR_RUN) eco/report.tcl,$*_slow)
