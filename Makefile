@@ -17,6 +17,10 @@ include flow/views.mk
 include flow/directed.mk
 include flow/proof.mk
 include flow/spares.mk
+include eco/meco.mk
+-include eco/meco_bench.mk
+-include eco/meco_proof.mk
+-include flow/masks.mk
 
 # CHECKS
 ci:

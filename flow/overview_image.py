@@ -21,6 +21,8 @@ MACRO_COLOR = 0xdcbeff
 PIN_COLOR = 0xffe119
 SPARE_COLOR = 0x000000
 SPARE_MARK_UM = 20  # half the side of the square drawn over each spare module
+USED_COLOR = 0xff0000
+USED_MARK_UM = 34  # half the side of the ring drawn round a module with used spares
 
 # CELL SIZES
 sizes = {}
@@ -43,6 +45,11 @@ macro = layout.layer(51, 0)
 pins = layout.layer(52, 0)
 die = layout.layer(53, 0)
 spares = layout.layer(54, 0)
+used_marks = layout.layer(55, 0)
+
+# Optional: -rd used=FILE, spares that a metal-only change connects
+used_file = globals().get("used", "")
+used = {line.strip() for line in open(used_file) if line.strip()} if used_file else set()
 
 components = {}
 pin_points = []
@@ -127,6 +134,19 @@ for box in modules.values():
     top.shapes(spares).insert(pya.Box(centre.x - half_mark, centre.y - half_mark,
                                       centre.x + half_mark, centre.y + half_mark))
 
+# Modules with used spares get a red ring round their square
+used_modules = {re.match(r"spare_(m\d+)_", name).group(1) for name in used}
+missing = used_modules - set(modules)
+if missing:
+    raise SystemExit(f"used spares in modules missing from the DEF: {sorted(missing)}")
+outer = USED_MARK_UM * dbu_per_micron
+inner = (USED_MARK_UM - 8) * dbu_per_micron
+for module in used_modules:
+    centre = modules[module].center()
+    ring = pya.Region(pya.Box(centre.x - outer, centre.y - outer, centre.x + outer, centre.y + outer))
+    ring -= pya.Region(pya.Box(centre.x - inner, centre.y - inner, centre.x + inner, centre.y + inner))
+    top.shapes(used_marks).insert(ring)
+
 for name, box in components.items():
     if name.startswith("spare_"):
         continue
@@ -150,7 +170,7 @@ view.set_config("text-visible", "false")
 colors = {layout.get_info(index).layer: color for index, color in
           [(layers[unit], color) for unit, color in UNITS] +
           [(other, OTHER_COLOR), (macro, MACRO_COLOR), (pins, PIN_COLOR), (die, 0x000000),
-           (spares, SPARE_COLOR)]}
+           (spares, SPARE_COLOR), (used_marks, USED_COLOR)]}
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current().dup()

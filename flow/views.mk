@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 # REV=base takes the first revision's routed layout, REV=eco the layout of
-# the timing ECO. Each revision's views go to a folder of their own.
+# the timing ECO and REV=meco that of the metal-only change. Each
+# revision's views go to a folder of their own.
 REV ?= base
 VIEWS_DIR := $(BUILD)/views/$(REV)
 
@@ -10,8 +11,11 @@ VIEWS_SDC_func := constraints/rdfe_func.sdc
 else ifeq ($(REV),eco)
 VIEWS_LAYOUT := $(BUILD)/eco/final
 VIEWS_SDC_func := constraints/eco/rdfe_func_eco.sdc
+else ifeq ($(REV),meco)
+VIEWS_LAYOUT := $(BUILD)/meco/layout/final
+VIEWS_SDC_func := constraints/eco/rdfe_func_eco.sdc
 else
-$(error REV is base or eco, not $(REV))
+$(error REV is base, eco or meco, not $(REV))
 endif
 VIEWS_SDC_shift := constraints/rdfe_shift.sdc
 VIEWS_SDC_FILES := constraints/rdfe_common.sdc /opt/signoff/sdc.tcl

@@ -218,9 +218,16 @@ def check_ties(report, plan, components, nets, masters, source, used):
         for inst, pin in pins:
             if inst.startswith("spare_"):
                 pin_net[(inst, pin)] = net
-    floating, wrong, loaded, strangers = [], [], [], []
+    floating, wrong, loaded, strangers, idle = [], [], [], [], []
     for name, cell in plan["cells"].items():
         if name in used:
+            for pin in masters.get(cell["master"], {}).get("pins", {}):
+                direction = pin_direction(masters, cell["master"], pin)
+                net = pin_net.get((name, pin))
+                if direction == "INPUT" and net is None:
+                    floating.append(f"{name}/{pin}")
+                elif direction == "OUTPUT" and (net is None or len(nets.get(net, [])) < 2):
+                    idle.append(f"{name}/{pin}")
             continue
         master = cell["master"]
         tie_net = f"{cell['module']}_lo"
@@ -249,6 +256,9 @@ def check_ties(report, plan, components, nets, masters, source, used):
                  f"{len(loaded)}, first {loaded[0]}" if loaded else "")
     report.check(not strangers, f"tie nets reach their own module only ({source})",
                  ", ".join(strangers[:3]))
+    if used:
+        report.check(not idle, f"every used spare drives a load ({source})",
+                     f"{len(idle)} not, first {idle[0]}" if idle else "")
 
 
 def netlist_nets(cells):
@@ -260,12 +270,12 @@ def netlist_nets(cells):
     return nets
 
 
-def check_distance(report, plan, components, masters, bound):
-    """Manhattan distance, centre to centre, from each register to the nearest spare of each type."""
+def check_distance(report, plan, components, masters, bound, used):
+    """Manhattan distance, centre to centre, from each register to the nearest free spare of each type."""
     spares = {}
     for name, cell in plan["cells"].items():
         comp = components.get(name)
-        if cell["type"] == "tie" or comp is None or comp["xy"] is None:
+        if cell["type"] == "tie" or comp is None or comp["xy"] is None or name in used:
             continue
         spares.setdefault(cell["type"], []).append(centre(comp, masters))
     registers = [(n, centre(c, masters)) for n, c in components.items()
@@ -285,7 +295,7 @@ def check_distance(report, plan, components, masters, bound):
         worst[kind] = far
     if worst:
         kind, (distance, name) = max(worst.items(), key=lambda item: item[1][0])
-        report.check(distance <= bound, f"every register within {bound:g} um of a spare of each type",
+        report.check(distance <= bound, f"every register within {bound:g} um of a free spare of each type",
                      f"largest {distance:.1f} um ({kind}, from {name})")
     return worst
 
@@ -379,7 +389,7 @@ def main():
     report.check(len(in_netlist) == len(plan["cells"]), "every planned spare is in the netlist",
                  f"{len(in_netlist)} of {len(plan['cells'])}")
     check_ties(report, plan, components, netlist_nets(cells), masters, "netlist", used)
-    worst = check_distance(report, plan, components, masters, args.bound)
+    worst = check_distance(report, plan, components, masters, args.bound, used)
     for kind in plan["types"]:
         if kind in worst:
             print(f"      largest register distance to a {kind}: {worst[kind][0]:.1f} um")

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Compares the signal and clock wiring of two DEF files of one design."""
+"""Compares the signal and clock wiring of two DEF files of one design.
+
+With --changed, for a metal-only change: no cell may move and every net
+that the list does not name must keep its statement exactly.
+"""
 import argparse
 import re
 import sys
@@ -71,16 +75,64 @@ def move_clock_wire(source, target):
         raise SystemExit(f"no routed clock net in {source}")
 
 
+def compare_metal_only(args):
+    changed = {line.strip() for line in open(args.changed) if line.strip()}
+    if not changed:
+        raise SystemExit(f"no net listed in {args.changed}")
+    base_cells = placements(args.base)
+    result_cells = placements(args.result)
+    moved = sorted(name for name in set(base_cells) | set(result_cells)
+                   if base_cells.get(name) != result_cells.get(name))
+
+    base_nets = statements(args.base, "NETS")
+    result_nets = statements(args.result, "NETS")
+    removed = sorted(set(base_nets) - set(result_nets))
+    added = sorted(set(result_nets) - set(base_nets))
+    unlisted = [name for name in added if name not in changed]
+
+    clock_nets = 0
+    rewired = []
+    for name, text in base_nets.items():
+        clock = " + USE CLOCK" in text
+        clock_nets += clock
+        if name in changed or name not in result_nets:
+            continue
+        if text != result_nets[name]:
+            rewired.append((name, clock))
+    listed_same = sorted(name for name in changed if name in base_nets and base_nets[name] == result_nets.get(name))
+
+    print(f"cells placed or sized differently: {len(moved)}")
+    print(f"nets: {len(base_nets)} before, {len(result_nets)} after, {len(added)} added, {len(removed)} removed")
+    print(f"listed as changed: {len(changed)}, of which unchanged: {len(listed_same)}")
+    print(f"clock nets: {clock_nets}, rewired: {sum(clock for _, clock in rewired)}")
+    print(f"other nets rewired: {len(rewired)}")
+    for name in moved:
+        print(f"MOVED cell {name}")
+    for name in removed:
+        print(f"REMOVED net {name}")
+    for name in unlisted:
+        print(f"ADDED unlisted net {name}")
+    for name, clock in rewired:
+        print(f"REWIRED {'clock' if clock else 'signal'} net {name}")
+    if clock_nets == 0:
+        raise SystemExit("no clock net found")
+    return 1 if moved or removed or unlisted or rewired else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base")
     parser.add_argument("result")
     parser.add_argument("--move-clock-wire", action="store_true")
+    parser.add_argument("--changed", help="file of the nets a metal-only change may rewire or add, one a line; "
+                        "every other net must keep its pins and wiring exactly")
     args = parser.parse_args()
 
     if args.move_clock_wire:
         move_clock_wire(args.base, args.result)
         return 0
+    if args.changed:
+        return compare_metal_only(args)
 
     base_cells = placements(args.base)
     result_cells = placements(args.result)

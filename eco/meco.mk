@@ -1,0 +1,163 @@
+# THIRD REVISION: METAL-ONLY FUNCTIONAL CHANGE
+# The third revision is the second revision's layout with one functional
+# change (symmetric LLR clipping) made in metal alone, through the spare
+# cells. The frozen RTL, model, case generator and bench stay as they are;
+# the change is the patch set in eco/meco, which make applies to copies in
+# MECO_SRC. design_meco.json names those copies.
+MECO_DIR := $(BUILD)/meco
+MECO_SRC := $(MECO_DIR)/src
+MECO_PATCH_ORDER := rtl model cases bench
+MECO_PATCHES := $(wildcard $(foreach p,$(MECO_PATCH_ORDER),eco/meco/$(p).patch))
+MECO_RTL := $(addprefix $(MECO_SRC)/,$(RTL))
+
+.PHONY: meco-src meco-synth
+
+meco-src: $(MECO_SRC)/patched
+
+# Fresh copies of the frozen sources, then every patch in its order. A patch
+# that does not apply cleanly (fuzz or offset refused) stops the build.
+$(MECO_SRC)/patched: $(RTL) rtl/files.f model/rdfe_model.py model/gen_cases.py tb/rdfe_tb.sv $(MECO_PATCHES) eco/meco.mk
+	rm -rf $(MECO_SRC) && mkdir -p $(MECO_SRC)
+	cp -r rtl model tb $(MECO_SRC)/
+	for p in $(MECO_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(MECO_SRC) < $$p > $(MECO_SRC)/$$(basename $$p .patch).out \
+	    || { cat $(MECO_SRC)/$$(basename $$p .patch).out; exit 1; }; \
+	done
+	! diff -q rtl/rdfe_demapper.sv $(MECO_SRC)/rtl/rdfe_demapper.sv > /dev/null
+	sed 's|^rtl/|$(MECO_SRC)/rtl/|' rtl/files.f > $(MECO_SRC)/files.f
+	touch $@
+
+# SYNTHESIS OF THE THIRD REVISION'S RTL
+# The netlist that the sign-off equivalence compares the patched layout with.
+meco-synth: $(MECO_DIR)/synth/rdfe.v
+
+$(MECO_DIR)/synth/rdfe.v: $(MECO_SRC)/patched tools/synth.tcl $(SDC_FILES) $(SRAM_LIB) $(SYNTH_DIR)/fingers
+	mkdir -p $(@D)
+	FINGERS=$(FINGERS) THREADS=$(THREADS) $(SYNTH_RUN) tools/synth.tcl $(MECO_SRC)/files.f $(SRAM_LIB) $(@D) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-046' $(@D)/synth.log
+
+# METAL-ONLY STAGE
+# On the second revision's final DEF: the gate list is mapped onto spares,
+# the changed nets are routed in a scratch session that holds every other
+# net, their wiring is spliced into a copy of the DEF, and the result is
+# checked and written as the third revision's database, netlist and GDS.
+MECO_LAYOUT := $(MECO_DIR)/layout
+MECO_GATES := eco/meco/fix.gates
+MECO_ENV := $(FLOW_ENV) MECO_LAYOUT=$(MECO_LAYOUT) MECO_BASE_DEF=$(ECO_DIR)/final.def \
+  MECO_EDITS=$(MECO_LAYOUT)/edits.txt MECO_USED=$(MECO_LAYOUT)/used.txt
+
+.PHONY: meco meco-checks meco-check-wires meco-check-wires-test meco-check-spares meco-check-spares-test
+
+meco: $(MECO_LAYOUT)/final.odb $(MECO_LAYOUT)/final.gds
+
+define meco_stage_run
+	$(MECO_ENV) $(1) > $(MECO_LAYOUT)/$(2).log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(MECO_LAYOUT)/$(2).log | tail -5; echo "metal-only stage $(2) failed, see $(MECO_LAYOUT)/$(2).log"; exit 1; }
+endef
+
+$(MECO_LAYOUT)/base.sum: $(ECO_DIR)/final.odb flow-sums
+	$(call content_sum,$(ECO_DIR)/final.def $(SPARE_PLAN))
+
+# SPARE MAP
+# Gates within 200 um of every pin they join: a longer wire is a sign that
+# a rewrite from nearer types is due.
+MECO_REACH_UM := 200
+
+$(MECO_LAYOUT)/edits.txt $(MECO_LAYOUT)/used.txt $(MECO_LAYOUT)/spare_map.csv &: $(MECO_LAYOUT)/base.sum $(MECO_GATES) eco/map_spares.py
+	python3 eco/map_spares.py --gates $(MECO_GATES) --plan $(SPARE_PLAN) --def $(ECO_DIR)/final.def \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(FLOW_DIR)/sram.lef --liberty $(SC_LIB_SLOW) --bound $(MECO_REACH_UM) \
+	  --edits $(MECO_LAYOUT)/edits.txt --used $(MECO_LAYOUT)/used.txt --report $(MECO_LAYOUT)/spare_map.csv \
+	  > $(MECO_LAYOUT)/spare_map.txt || { cat $(MECO_LAYOUT)/spare_map.txt; exit 1; }
+	head -3 $(MECO_LAYOUT)/spare_map.txt
+
+# ROUTING SESSION AND SPLICE
+$(MECO_LAYOUT)/routed.sum: $(MECO_LAYOUT)/edits.txt eco/metal.tcl flow-sums
+	$(call content_sum,$(ECO_DIR)/final.def $(MECO_LAYOUT)/edits.txt eco/metal.tcl)
+
+$(MECO_LAYOUT)/routed_scratch.def: $(MECO_LAYOUT)/routed.sum
+	$(call meco_stage_run,$(PNR_RUN) eco/metal.tcl,metal)
+
+$(MECO_LAYOUT)/final.def: $(MECO_LAYOUT)/routed_scratch.def eco/splice_def.py
+	python3 eco/splice_def.py $(ECO_DIR)/final.def $(MECO_LAYOUT)/routed_scratch.def \
+	  $(MECO_LAYOUT)/changed_nets.txt $@.tmp
+	mv $@.tmp $@
+
+# FINAL CHECKS, DATABASE AND GDS
+$(MECO_LAYOUT)/final.odb: $(MECO_LAYOUT)/final.def eco/metal_final.tcl flow/common.tcl flow/check_macros.tcl
+	$(call meco_stage_run,$(PNR_RUN) eco/metal_final.tcl,final)
+
+$(MECO_LAYOUT)/final.gds: $(MECO_LAYOUT)/final.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(abspath $(GDS_LEFS))" \
+	  -rd cells="$(GDS_CELLS)" -rd def=$(MECO_LAYOUT)/final.def -rd top=rdfe -rd out=$(MECO_LAYOUT)/final.tmp.gds \
+	  > $(MECO_LAYOUT)/final_gds.log 2>&1 || { tail -5 $(MECO_LAYOUT)/final_gds.log; exit 1; }
+	mv $(MECO_LAYOUT)/final.tmp.gds $@
+
+# WIRING OF EVERY NET
+# Only the nets that the stage lists as changed may differ from the second
+# revision; the 861 clock nets and every other net keep their statements.
+meco-check-wires: $(MECO_LAYOUT)/final.odb
+	python3 scripts/compare_wires.py --changed $(MECO_LAYOUT)/changed_nets.txt $(ECO_DIR)/final.def \
+	  $(MECO_LAYOUT)/final.def > $(MECO_LAYOUT)/wires.txt || { cat $(MECO_LAYOUT)/wires.txt; exit 1; }
+	cat $(MECO_LAYOUT)/wires.txt
+
+# A copy with one clock wire moved by a track must fail.
+meco-check-wires-test: $(MECO_LAYOUT)/final.odb
+	python3 scripts/compare_wires.py --move-clock-wire $(MECO_LAYOUT)/final.def $(MECO_LAYOUT)/moved_clock.def
+	! python3 scripts/compare_wires.py --changed $(MECO_LAYOUT)/changed_nets.txt $(ECO_DIR)/final.def \
+	  $(MECO_LAYOUT)/moved_clock.def > $(MECO_LAYOUT)/moved_clock.out 2>&1
+	grep -q '^REWIRED clock net' $(MECO_LAYOUT)/moved_clock.out
+	@echo "meco-check-wires rejects the moved clock wire"
+
+# SPARE CELLS
+# Every spare stays where the base has it; the used ones are exempt from
+# the tie checks, must drive a load, and leave the register bound to the
+# spares still free.
+meco-check-spares: $(MECO_LAYOUT)/final.odb
+	$(CHECK_SPARES) --def $(MECO_LAYOUT)/final.def --netlist $(MECO_LAYOUT)/final.v --reference $(ECO_DIR)/0_base.def \
+	  --used $(MECO_LAYOUT)/used.txt --map $(MECO_LAYOUT)/spare_cells.csv > $(MECO_LAYOUT)/spares.txt \
+	  || { cat $(MECO_LAYOUT)/spares.txt; exit 1; }
+	grep -E '^(SPARES|FAIL)|largest|reference|used' $(MECO_LAYOUT)/spares.txt
+
+# A used list that names an idle spare must fail.
+meco-check-spares-test: $(MECO_LAYOUT)/final.odb
+	{ cat $(MECO_LAYOUT)/used.txt; echo spare_m00_inv; } > $(MECO_LAYOUT)/used_idle.txt
+	! $(CHECK_SPARES) --def $(MECO_LAYOUT)/final.def --netlist $(MECO_LAYOUT)/final.v \
+	  --used $(MECO_LAYOUT)/used_idle.txt > $(MECO_LAYOUT)/used_idle.out 2>&1
+	grep -q '^FAIL  every used spare drives a load (DEF)' $(MECO_LAYOUT)/used_idle.out
+	@echo "meco-check-spares rejects an idle spare listed as used"
+
+# EQUIVALENCE
+# The patched netlist against the third revision's RTL, with the hints of
+# the synthesis that the layout comes from.
+meco-eq: $(MECO_LAYOUT)/final.odb $(MECO_SRC)/patched
+	$(MAKE) eq-placed PNR_NETLIST=$(MECO_LAYOUT)/final.v EQ_DIR=$(MECO_DIR)/eq EQ_RTL="$(MECO_RTL)"
+
+# OWN CHECKS ON THE THIRD REVISION
+meco-checks: $(MECO_LAYOUT)/final.odb
+	$(MAKE) check-scan check-scan-test SCAN_NETLIST=$(MECO_LAYOUT)/final.v CHECK_DIR=$(MECO_DIR)/checks
+	$(MAKE) check-xprop-netlist XPROP_NETLIST=$(MECO_LAYOUT)/final.v CHECK_DIR=$(MECO_DIR)/checks
+	$(subst --flow flow,--flow eco,$(CHECK_FLOORPLAN)) --placed $(MECO_LAYOUT)/final.def
+	$(COMPARE_GRID) $(ECO_DIR)/final.def $(MECO_LAYOUT)/final.def
+	$(MAKE) meco-check-wires meco-check-wires-test meco-check-spares meco-check-spares-test
+	$(MAKE) meco-eq
+
+# TIMING OF THE PATCH
+# Extraction and figures as for the ECO rounds, and the worst path through
+# each used spare at both corners.
+MECO_TIMING_ENV := $(MECO_ENV) ECO_DIR=$(MECO_LAYOUT) ECO_SDC=$(ECO_SDC)
+
+$(MECO_LAYOUT)/final_max.spef $(MECO_LAYOUT)/final_min.spef &: $(MECO_LAYOUT)/final.odb eco/extract.tcl
+	$(call meco_stage_run,ECO_DIR=$(MECO_LAYOUT) ECO_STAGE=final openroad -no_init -no_splash -threads $(THREADS) -exit eco/extract.tcl,extract)
+	sed -i '/^\*DATE /d' $(MECO_LAYOUT)/final_max.spef $(MECO_LAYOUT)/final_min.spef
+
+$(MECO_LAYOUT)/final_%.txt: $(MECO_LAYOUT)/final_max.spef eco/report.tcl $(ECO_COMMON)
+	$(call meco_stage_run,$(MECO_TIMING_ENV) ECO_STAGE=final ECO_CORNER=$* $(PNR_RUN) eco/report.tcl,report_$*)
+
+$(MECO_LAYOUT)/final_patch_%.txt: $(MECO_LAYOUT)/final_max.spef eco/meco_paths.tcl $(ECO_COMMON)
+	$(call meco_stage_run,$(MECO_TIMING_ENV) ECO_STAGE=final ECO_CORNER=$* $(PNR_RUN) eco/meco_paths.tcl,patch_$*)
+
+.PHONY: meco-reports
+meco-reports: $(foreach corner,slow fast,$(MECO_LAYOUT)/final_$(corner).txt $(MECO_LAYOUT)/final_patch_$(corner).txt)
+	@for corner in slow fast; do echo "== $$corner"; cat $(MECO_LAYOUT)/final_$$corner.txt | grep -E 'wns|failing'; \
+	  grep -E '^(block|patch)_worst' $(MECO_LAYOUT)/final_patch_$$corner.txt; done
