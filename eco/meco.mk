@@ -140,6 +140,7 @@ meco-checks: $(MECO_LAYOUT)/final.odb
 	$(subst --flow flow,--flow eco,$(CHECK_FLOORPLAN)) --placed $(MECO_LAYOUT)/final.def
 	$(COMPARE_GRID) $(ECO_DIR)/final.def $(MECO_LAYOUT)/final.def
 	$(MAKE) meco-check-wires meco-check-wires-test meco-check-spares meco-check-spares-test
+	$(MAKE) check-masks check-masks-test
 	$(MAKE) meco-eq
 
 # TIMING OF THE PATCH
