@@ -225,6 +225,10 @@ def main():
         for pin, source in gate["inputs"].items():
             if source.startswith("D:"):
                 gate.setdefault("taps", []).append((pin, register_d(source)[1]))
+            elif source.startswith("net:"):
+                if source[4:] not in nets:
+                    raise SystemExit(f"gate {gate['name']}: no net {source[4:]} in the DEF")
+                gate.setdefault("taps", []).append((pin, source[4:]))
             elif source == "tie":
                 gate.setdefault("ties", []).append(pin)
             elif source in names[:names.index(gate["name"])]:
@@ -369,6 +373,8 @@ def main():
         for pin, source in gate["inputs"].items():
             if source.startswith("D:"):
                 edits.append(f"connect {spare} {pin} {register_d(source)[1]}")
+            elif source.startswith("net:"):
+                edits.append(f"connect {spare} {pin} {source[4:]}")
             elif source != "tie":
                 edits.append(f"connect {spare} {pin} meco_{source}")
         edits.append(f"connect {spare} {output_pin(spare)} {net}")

@@ -44,8 +44,9 @@ $(MECO_DIR)/synth/rdfe.v: $(MECO_SRC)/patched tools/synth.tcl $(SDC_FILES) $(SRA
 # checked and written as the third revision's database, netlist and GDS.
 MECO_LAYOUT := $(MECO_DIR)/layout
 MECO_GATES := eco/meco/fix.gates
+MECO_TOP_LAYER ?= met2
 MECO_ENV := $(FLOW_ENV) MECO_LAYOUT=$(MECO_LAYOUT) MECO_BASE_DEF=$(ECO_DIR)/final.def \
-  MECO_EDITS=$(MECO_LAYOUT)/edits.txt MECO_USED=$(MECO_LAYOUT)/used.txt
+  MECO_EDITS=$(MECO_LAYOUT)/edits.txt MECO_USED=$(MECO_LAYOUT)/used.txt MECO_TOP_LAYER=$(MECO_TOP_LAYER)
 
 .PHONY: meco meco-checks meco-check-wires meco-check-wires-test meco-check-spares meco-check-spares-test
 
@@ -72,8 +73,14 @@ $(MECO_LAYOUT)/edits.txt $(MECO_LAYOUT)/used.txt $(MECO_LAYOUT)/spare_map.csv &:
 	head -3 $(MECO_LAYOUT)/spare_map.txt
 
 # ROUTING SESSION AND SPLICE
-$(MECO_LAYOUT)/routed.sum: $(MECO_LAYOUT)/edits.txt eco/metal.tcl flow-sums
-	$(call content_sum,$(ECO_DIR)/final.def $(MECO_LAYOUT)/edits.txt eco/metal.tcl)
+# The patch stays on met1 and met2, so that met3, met4, via2 and via3 keep
+# their masks.
+$(MECO_LAYOUT)/layers: FORCE
+	mkdir -p $(@D)
+	echo $(MECO_TOP_LAYER) | cmp -s - $@ || echo $(MECO_TOP_LAYER) > $@
+
+$(MECO_LAYOUT)/routed.sum: $(MECO_LAYOUT)/edits.txt $(MECO_LAYOUT)/layers eco/metal.tcl flow-sums
+	$(call content_sum,$(ECO_DIR)/final.def $(MECO_LAYOUT)/edits.txt $(MECO_LAYOUT)/layers eco/metal.tcl)
 
 $(MECO_LAYOUT)/routed_scratch.def: $(MECO_LAYOUT)/routed.sum
 	$(call meco_stage_run,$(PNR_RUN) eco/metal.tcl,metal)
@@ -162,3 +169,27 @@ $(MECO_LAYOUT)/final_patch_%.txt: $(MECO_LAYOUT)/final_max.spef eco/meco_paths.t
 meco-reports: $(foreach corner,slow fast,$(MECO_LAYOUT)/final_$(corner).txt $(MECO_LAYOUT)/final_patch_$(corner).txt)
 	@for corner in slow fast; do echo "== $$corner"; cat $(MECO_LAYOUT)/final_$$corner.txt | grep -E 'wns|failing'; \
 	  grep -E '^(block|patch)_worst' $(MECO_LAYOUT)/final_patch_$$corner.txt; done
+
+# PICTURES
+# The whole block with the modules of the used spares ringed in red, and the
+# patch's region with the changed nets' wires, the LLR registers (blue) and
+# the used spares (red). make picture-meco copies both into doc/img.
+MECO_WINDOW_UM := 1395 1040 1715 1175
+
+$(MECO_LAYOUT)/overview.png: $(MECO_LAYOUT)/final.odb flow/overview_image.py
+	klayout -zz -r flow/overview_image.py -rd lefs="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/sram.lef" \
+	  -rd def=$(MECO_LAYOUT)/final.def -rd used=$(MECO_LAYOUT)/used.txt -rd out=$@ > $(MECO_LAYOUT)/overview.log 2>&1 \
+	  || { tail -5 $(MECO_LAYOUT)/overview.log; exit 1; }
+	test -s $@
+
+$(MECO_LAYOUT)/patch.png: $(MECO_LAYOUT)/final.odb eco/meco_image.py
+	klayout -zz -r eco/meco_image.py -rd lefs="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/sram.lef" \
+	  -rd def=$(MECO_LAYOUT)/final.def -rd nets=$(MECO_LAYOUT)/changed_nets.txt -rd used=$(MECO_LAYOUT)/used.txt \
+	  -rd window="$(MECO_WINDOW_UM)" -rd out=$@ > $(MECO_LAYOUT)/patch_image.log 2>&1 \
+	  || { tail -5 $(MECO_LAYOUT)/patch_image.log; exit 1; }
+	test -s $@
+
+.PHONY: picture-meco
+picture-meco: $(MECO_LAYOUT)/overview.png $(MECO_LAYOUT)/patch.png
+	convert $(MECO_LAYOUT)/overview.png -resize 760x -colors 32 doc/img/rdfe_meco_overview.png
+	convert $(MECO_LAYOUT)/patch.png -resize 1000x -colors 32 doc/img/rdfe_meco_patch.png

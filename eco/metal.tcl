@@ -101,15 +101,31 @@ foreach name [lsort [array names changed]] {
 close $changed_list
 
 # ROUTING
-# Layers and reserves as in the flow's routing stage. The changed nets are
-# the only ones the global router sees.
+# Reserves as in the flow's routing stage. The changed nets are the only
+# ones the global router sees. They stay at or below MECO_TOP_LAYER, so
+# that the masks above it are not touched: the layers above get no global
+# routing capacity and the detailed router stops there. The routing layers
+# themselves stay met1 to met4, since the SRAM pins lie on met3 and met4.
+set top_layer $::env(MECO_TOP_LAYER)
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+set above 0
+foreach layer {met1 met2 met3 met4} {
+  if {$above} {
+    set_global_routing_layer_adjustment $layer 1.0
+  }
+  if {$layer eq $top_layer} {
+    set above 1
+  }
+}
+if {!$above} {
+  error "MECO_TOP_LAYER is $top_layer, not one of met1 to met4"
+}
 global_route -allow_congestion -verbose
-detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+detailed_route -top_routing_layer $top_layer -output_drc $stage_dir/route_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
   error "the router left $violations violations, see $stage_dir/route_drc.rpt"
