@@ -18,9 +18,9 @@ include flow/directed.mk
 include flow/proof.mk
 include flow/spares.mk
 include eco/meco.mk
--include eco/meco_bench.mk
--include eco/meco_proof.mk
--include flow/masks.mk
+include eco/meco_bench.mk
+include eco/meco_proof.mk
+include flow/masks.mk
 
 # CHECKS
 ci:
@@ -33,11 +33,12 @@ early: $(BUILD)/pnr/3_place.odb
 	signoff run signoff/rdfe.toml --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early
 
 # SIGN-OFF
-# Both revisions from the sources: the first to GDS, the ECO rounds of the
-# second and its GDS, the project's own checks (the spare-cell check and maps
-# included) and the hand-off views of each, then one whole sign-off run for
-# each revision, one after the other.
-signoff: final eco $(BUILD)/pnr/rdfe_power.toml
+# The three revisions from the sources: the first to GDS, the ECO rounds of
+# the second and its GDS, the metal-only stage of the third with its
+# patched sources, cases and synthesis, the project's own checks and the
+# hand-off views of each, then one whole sign-off run for each revision,
+# one after the other.
+signoff: final eco meco meco-synth meco-cases $(BUILD)/pnr/rdfe_power.toml
 	$(MAKE) clock-report
 	$(MAKE) check-floorplan check-floorplan-test
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/pnr/6_final.v
@@ -48,10 +49,14 @@ signoff: final eco $(BUILD)/pnr/rdfe_power.toml
 	$(MAKE) check-mutant-proof check-mutant-proof-test
 	$(MAKE) eq PNR_NETLIST=$(BUILD)/pnr/6_final.v
 	$(MAKE) eco-eq eco-checks
+	$(MAKE) meco-proof meco-proof-test meco-frozen-bench meco-bench-sim
+	$(MAKE) meco-reports meco-checks
 	$(MAKE) views views-readback REV=base
 	$(MAKE) views views-readback REV=eco
+	$(MAKE) views views-readback REV=meco
 	signoff run signoff/rdfe.toml --out $(BUILD)/signoff/rdfe
 	signoff run signoff/rdfe_eco.toml --out $(BUILD)/signoff/rdfe_eco
+	signoff run signoff/rdfe_meco.toml --out $(BUILD)/signoff/rdfe_meco
 
 # POWER FEED POINTS
 # The sign-off configuration includes the feed points of the current
