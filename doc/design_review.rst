@@ -159,3 +159,92 @@ Second review
      - The pass of symbol ``n`` runs at fixed edges of frame ``n+1``, and the
        decision history is indexed by symbol number.
      - ``gaps`` (frames 12 and 16 cycles apart, irregular spacing).
+
+Third revision
+--------------
+
+The third revision makes one functional change in metal alone on the
+second revision's masks. Its plan was reviewed before the work, and the
+layout added one finding (N1). Runs are those of the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The demapper sends ``6'b100000`` (-32) but never +32, so a bit-1
+       decision can carry one step more confidence than any bit-0
+       decision, and a decoder that takes magnitudes as given weighs the
+       two bit values unequally.
+     - minor
+     - The third revision clips ``x >> 7`` to -31..+31 (specification,
+       *Demapper*); the first and second are unchanged.
+     - The third revision's ``qpsk_drift`` and ``qam16_drift`` (directed
+       fields below -32, at -32, at -31, above +31); ``make meco-proof``;
+       sign-off equivalence in run 042.
+   * - M1
+     - The detailed router on a routed database rewires neighbouring nets
+       and clock trunks, and antenna repair adds diodes, so a stock ECO
+       route breaks the clock-wiring check and the frozen base layers.
+     - serious
+     - The held-net stage: every unchanged net is special in a scratch
+       session, the changed nets are routed alone and spliced into the
+       DEF, and antennas are checked, never repaired.
+     - ``make meco-check-wires`` (54 listed nets changed, no other net and
+       none of the 861 clock nets); frozen check in run 042 (0 cells
+       added, removed, moved or resized).
+   * - M2
+     - A shape-by-shape GDS comparison reports li1 changed by via
+       enclosures and met1 changed beside the rails, so it fails every
+       correct patch.
+     - serious
+     - Merged-region XOR per layer and datatype; power on met1 to met4 is
+       judged by net in the grid comparison.
+     - ``make check-masks`` (4 routing masks changed, run 042);
+       ``make check-masks-test`` (a moved poly shape fails, an li1 shape
+       split in two passes).
+   * - M3
+     - A proof that leaves the four changed bits out, with equivalence
+       against the resynthesized RTL, passes a patch that leaves exactly -32
+       at ``100000`` or lets a clip term reach bits 23:12 in QPSK.
+     - serious
+     - The patched RTL is proved equal to the frozen RTL with every field of
+       ``100000`` mapped to ``100001``, all 24 bits compared, from both
+       resets.
+     - ``make meco-proof``; ``make meco-proof-test`` (both wrong patches
+       give a counterexample).
+   * - M4
+     - A revision option in the frozen model or generator changes files
+       that the first and second revisions use.
+     - minor
+     - The model, generator, bench and RTL change only through patches on
+       copies in the build folder.
+     - Run 043: the first and second revisions rebuilt from a clean
+       checkout are byte for byte those of release 1.1.
+   * - M5
+     - The frozen bench passes its workload on the new RTL, which sends no
+       -32 code there, and a thirteenth run breaks the bench's limit of
+       twelve.
+     - serious
+     - Directed checks inside ``qpsk_drift`` and ``qam16_drift``; the
+       frozen bench is run once on the patched RTL and its failing runs are
+       recorded.
+     - The third revision's bench (12 runs); ``make meco-frozen-bench``
+       (``gaps`` alone fails, as its 8,949 committed fields at ``100000``
+       predict).
+   * - N1
+     - The LLR registers' data nets are driven by small cells (o21ai_0 to
+       a22o_1) sized for a few microns, and the nearest spare module is 40
+       to 180 um away, so every tap passes the constraints' 0.5 ns slew.
+     - serious
+     - Open. Metal alone cannot shorten the taps; the map weighs each tap
+       by its driver's strength and the patch keeps its own nets within the
+       limit. A later spare plan needs modules beside pipeline-end
+       registers, or sized drivers on their data nets.
+     - Run 042: 15 register data nets over the limit at ss_100C_1v60
+       (worst 0.98 ns), listed in ``signoff/pending``.

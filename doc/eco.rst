@@ -139,44 +139,109 @@ which also shows that a copy with one met4 strap moved by a track fails).
 Metal-only changes
 ------------------
 
-From release 1.1 both revisions carry 84 modules of spare cells (floorplan
-and clocking notes, section Spare cells). A logic change found after the
-masks is then made by rewiring the spares in met1 to met4 and their vias,
-with every cell where it stands. No such change has been made and the steps
-below have not been tried on this block; they say how one is to be made.
+The third revision (release 1.2) is the second revision's masks with one
+functional change made in metal: the demapper clips each LLR to -31..+31
+(specification, *Demapper*). No cell is added, moved, resized or removed.
+The change uses 25 of the 1,092 spare cells of release 1.1 and changes the
+mcon, met1, via and met2 masks alone.
 
-Finding spares
-  ``make spare-maps`` writes ``spare_map.csv`` beside each revision's layout
-  (``build/pnr`` for the first, ``build/eco`` for the second): instance,
-  type, cell, module, lower-left corner in um, orientation and tie net. For
-  each cell that the change needs, take the nearest unused spare of that
-  type to the registers and nets it joins. Every register lies within
-  300 um of a spare of each type.
+Sources
+  The frozen RTL, model, case generator and testbench are not edited.
+  ``eco/meco`` holds the change as patches (``rtl``, ``model``, ``cases``
+  and ``bench``), which ``make meco-src`` applies with no fuzz to copies in
+  ``build/meco/src``. ``design_meco.json`` names those copies and the cases
+  that the patched generator writes to ``build/meco/cases``. The RTL patch
+  is the clipping change alone.
 
-Connecting them
-  In a session on the routed database, clear dont_touch on each spare to be
-  used and on its module's tie net (``setDoNotTouch 0``), disconnect the
-  spare's inputs from ``spare_mNN_lo`` and connect them to their new nets,
-  and connect its output to the net it is to drive, after that net's old
-  driver has been taken off. A spare flop's ``CLK`` goes to a leaf net of
-  the tree of its clock near the module and its ``RESET_B`` to that domain's
-  synchronized reset; hold and skew on that leaf are then timed again. The
-  unused inputs of a used spare stay on the tie net, and the tie cell and
-  the other spares of the module stay as they are.
+Gate list
+  ``eco/meco/fix.gates`` is the gate-level difference, written from the RTL
+  difference: for each LLR field, bit 0 loads
+  ``D0 | (load & D5 & ~D1 & ~D2 & ~D3 & ~D4)``, where ``Dk`` are the nets
+  on the field's register D pins. Synthesis merged each register's hold
+  into its data logic, so the term is gated by the load enable and the hold
+  path stays exact from any state. Every field takes the same six gates
+  (OR2, NOR2, MUX2 as an AND with inverted select, NAND2, INV, O21AI). The
+  load term is read from an inv_2 copy of ``llr_valid``'s data through one
+  spare buffer, because that copy lies on met1 and met2 while the enable
+  itself is wired up to met4. The plain form (three NOR2, two NAND2 and an
+  OR2 a field) would need twelve NOR2 spares, the twelfth over 300 um away.
+
+Spare map
+  ``eco/map_spares.py`` places each gate on a free spare of its type and
+  reports, per gate, the spare, its module and place and the distance to
+  every pin it joins (``build/meco/layout/spare_map.csv``). It starts from
+  each order of the four fields, improves by moves and swaps, and keeps the
+  lowest cost: the summed distance plus a heavy weight on any tap whose
+  estimated slew passes 0.5 ns. The gates land in modules 67, 68, 72 and
+  73, at most 179 um from a pin they join.
 
 Routing
-  As the closing notes of the sign-off command describe: incremental global
-  routing around the reconnection, ``odb::dbWire_destroy`` on each touched
-  net, then detailed routing, with no legalization, since no cell moves. The
-  router also moves neighbouring wires (section Rounds), so a change that
-  must keep other masks makes the held nets special first, as those notes
-  describe.
+  ``eco/metal.tcl`` works in a scratch session on the second revision's DEF
+  (a session on the database stops the layout tool). It applies the
+  connection edits, then turns every net that the edits do not touch into a
+  special net with its own shapes as special wires, each rectangle and each
+  via at its origin. The router then sees them as fixed metal and routes
+  the 54 changed nets alone (24 register data nets, the load copy, four tie
+  nets and 25 new nets), no higher than met2. The held shapes are dropped
+  before the scratch DEF is written, and ``eco/splice_def.py`` copies the
+  changed nets' statements into the second revision's DEF, which it
+  otherwise copies line for line after comparing every layout section.
+  ``eco/metal_final.tcl`` reads the patched DEF, sets dont_touch again on
+  every unused spare and tie net, checks placement, macros, the grid and
+  antennas (a violation stops the stage; repair would add diodes), and
+  writes the database and netlist. The GDS is merged from the patched DEF.
+
+Tried first
+  The detailed router on a routed database rewires neighbours and clock
+  trunks whatever their wire type or dont_touch (section Rounds), and
+  antenna repair adds diodes, so neither stock ECO route was used. A first
+  layout (run 041) mapped the gates by distance alone, routed on met1 to
+  met4 and tapped the load enable itself: it changed eight masks and broke
+  the slew limit on 38 pins. Routing on met1 and met2 alone still changed
+  met3, met4, via2 and via3, because the load enable's old wiring there was
+  removed with it; reading the inv_2 copy cured that.
 
 Checking
-  The changed netlist is proved equal to the changed RTL, and the sign-off
-  configuration of the revision gives the verdict, with a [frozen] table
-  that starts from the layout before the change. The spare-cell check takes
-  a file of the used spares (``--used``): those must still stand where the
-  plan put them and are exempt from the tie and load checks, and the rest
-  must still be tied and unloaded.
+  ``make meco-checks`` runs scan shift, the four-state reset, the floorplan
+  and scan check, the grid comparison below met5, the wiring comparison of
+  every net (``scripts/compare_wires.py --changed``: no cell moved, only the
+  listed nets differ, none of the 861 clock nets), the spare-cell check with
+  ``--used`` (every spare where the base has it, used ones driving a load,
+  every register within 300 um of a free spare of each type), the mask
+  check and the equivalence of the patched netlist with the third
+  revision's RTL. ``make meco-proof`` proves the patched RTL equal to the
+  frozen RTL with each ``6'b100000`` field mapped to ``6'b100001``.
 
+Mask check
+  ``scripts/check_masks.py`` XORs the merged region of every layer and
+  datatype of the two GDS files and fails on any change up to li1, on via4
+  and met5, and on any layer that only one file holds. Merged regions are
+  compared, because a shape-by-shape comparison reports li1 changed by via
+  enclosures that lie inside pins. The third revision changes mcon (new pin
+  vias), met1, via and met2 (the new wires), and nothing else.
+
+Sign-off of the third revision
+  ``signoff/rdfe_meco.toml`` includes the locked limits, keeps the period
+  goal of 12.0193 ns, names ``design_meco.json`` and takes ``files.synth``
+  from the synthesis of the patched RTL (``make meco-synth``). Its [frozen]
+  table starts from the second revision's final DEF and keeps base layers,
+  clock tree, ports, pins, pin order and outline, with met5 as a frozen
+  layer; no entry of ``except`` is needed. Run 042 gives 31 checks passed,
+  equivalence with the patched RTL and the frozen check (0 cells added,
+  removed, moved or resized, 54 nets rerouted) among them, setup +0.030 ns
+  at ss and hold +0.086 ns at ff. It ends ``SIGNOFF OPEN``: the electrical
+  check fails on the slew of 15 register data nets (next item).
+
+Slew of the tapped nets
+  The data nets of the LLR registers are driven by small cells (o21ai_0,
+  o21ai_1, o221ai_1, a31oi_1, o2bb2ai_1, a221o_1, a22o_1) that the flow
+  sized for a net of a few microns, and the nearest spare module lies 40 to
+  180 um from them. Every tap therefore lengthens a weak net, and the
+  constraints' 0.5 ns slew limit allows an o21ai_0 about 30 um. In run 042,
+  15 of the 24 tapped nets are over the limit at ss_100C_1v60 (worst
+  0.98 ns), three pins at tt_025C_1v80 and none at the fast corner; every
+  net of the patch itself is within it, and setup through the patch has
+  +2.35 ns. Metal alone cannot shorten the taps, so the item is open in
+  ``signoff/pending``. A later spare plan would need modules beside the
+  registers at the end of a pipeline, or the flow would need to size the
+  drivers of such data nets for a tap.

@@ -3,20 +3,24 @@ Coimbra-RDFE integration
 
 Coimbra-RDFE is one flat sky130hd block (``rdfe``), 2937.56 x 1468.80 um,
 with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. It comes in
-two revisions. The first runs ``core_clk`` at 80 MHz and was signed off in
+three revisions. The first runs ``core_clk`` at 80 MHz and was signed off in
 run 033 (release 1.1; run 008 in release 1.0). The second runs it at 83.2
 MHz and was made from the routed first revision by a timing ECO that only
-resizes cells (run 036; run 015 in 1.0). To the chip the two differ only in
-the clock period, because pins, outline, power grid, clock tree and spare
-cells are the same in both. Ports and registers are described in the interface
-document (*Coimbra-RDFE interface*).
+resizes cells (run 036; run 015 in 1.0). The third (release 1.2) is the
+second with one change made in metal through the spare cells: its LLRs are
+clipped to -31..+31, so the FEC decoder never receives ``6'b100000``
+(interface, *Samples and LLRs*). To the chip the three differ only in the
+clock period and in that LLR code, because pins, outline, power grid, clock
+tree and cells are the same in all of them. Ports and registers are
+described in the interface document (*Coimbra-RDFE interface*).
 
 Hand-off views
 --------------
 
 We build the views from the routed layout with ``make views REV=base`` for
-the first revision and ``make views REV=eco`` for the second. They go to
-``build/views/base`` and ``build/views/eco`` and are not committed. The
+the first revision, ``make views REV=eco`` for the second and
+``make views REV=meco`` for the third. They go to ``build/views/REV`` and
+are not committed. The
 target also checks the abstract and both sets of mode constraints, and each
 check must reject a broken copy.
 
@@ -215,7 +219,7 @@ shift check passes on the routed netlist.
 Spare cells
 -----------
 
-From release 1.1 both revisions carry 84 modules of tied-off spare cells,
+From release 1.1 every revision carries 84 modules of tied-off spare cells,
 1,092 cells and 10,825 um² of cell area, spread over the logic, so that a
 logic change found after the masks can be made in the metal layers of the
 block (floorplan and clocking notes, section Spare cells). To the chip:
@@ -237,6 +241,8 @@ block (floorplan and clocking notes, section Spare cells). To the chip:
 A change that uses spares is a change of the block. It goes through the
 block's own flow (ECO notes, section Metal-only changes), and the spare-cell
 map of each revision (``make spare-maps``) says where each spare stands.
+The third revision uses 25 of them (no flop) in modules 67, 68, 72 and 73;
+their map with places and distances is ``build/meco/layout/spare_map.csv``.
 
 Limits of the timing figures
 ----------------------------
@@ -245,7 +251,7 @@ The SRAM has a typical-only timing view (TT, 1.8 V, 25 C). It is used at all
 corners with a derate of 10% on its delays, in the block's sign-off and in
 the timing models alike, so any timing figure on a path through an SRAM is
 an estimate. The SRAMs are black boxes to the block's DRC and LVS, and metal
-density was not checked (runs 033 and 036). The chip-level checks must therefore
+density was not checked (runs 033, 036 and 042). The chip-level checks must therefore
 include the SRAM layouts.
 
 Equivalence and unknown values
@@ -253,7 +259,8 @@ Equivalence and unknown values
 
 The equivalence check compares each netlist with the frozen RTL, with scan
 shift held off. For the second revision it runs on the netlist of each
-sizing round. The reference that the check builds from the RTL holds unknown
+sizing round. The third revision's netlist is compared with its patched
+RTL. The reference that the check builds from the RTL holds unknown
 values in two kinds of select, and the check lets the netlist take any value
 there.
 
@@ -280,26 +287,29 @@ the core reset has acted, or when an AXI ready, valid or response output or
 Differences between the revisions
 ---------------------------------
 
-=========================  ======================  ======================
-Item                       First revision          Second revision
-=========================  ======================  ======================
-``core_clk`` period        12.5 ns (80 MHz)        12.019 ns (83.2 MHz)
-``axi_clk`` period         25.0 ns                 24.038 ns
-Clock uncertainty          as in the clock table   unchanged
-Clock-port skew bound      100 ps                  unchanged
-Port budgets               as in the budget table  same percentages
-Scan shift                 40 ns                   unchanged
-Cells                      as routed               cells on failing paths
-                                                   resized, none added
-Pins, outline, power       as routed               equal
+=========================  ======================  ======================  ======================
+Item                       First revision          Second revision         Third revision
+=========================  ======================  ======================  ======================
+``core_clk`` period        12.5 ns (80 MHz)        12.019 ns (83.2 MHz)    12.019 ns
+``axi_clk`` period         25.0 ns                 24.038 ns               24.038 ns
+Clock uncertainty          as in the clock table   unchanged               unchanged
+Clock-port skew bound      100 ps                  unchanged               unchanged
+Port budgets               as in the budget table  same percentages        same percentages
+Scan shift                 40 ns                   unchanged               unchanged
+LLR range                  -32 to +31              -32 to +31              -31 to +31
+Cells                      as routed               cells on failing paths  the second's, 25 spares
+                                                   resized, none added     connected
+Pins, outline, power       as routed               equal                   equal
 grid, clock tree, macros
-Spare cells                84 modules              the same, untouched
-Setup slack at ss          +0.240 ns               +0.038 ns
-Hold slack at ff           +0.086 ns               +0.086 ns
-Power on the workload      122.4 mW                125.4 mW
-Static drop                0.38%                   0.39%
-Sign-off                   run 033                 run 036
-=========================  ======================  ======================
+Masks changed              (base)                  all                     mcon, met1, via, met2
+Spare cells                84 modules              the same, untouched     25 used, 1,067 free
+Setup slack at ss          +0.240 ns               +0.038 ns               +0.030 ns
+Hold slack at ff           +0.086 ns               +0.086 ns               +0.086 ns
+Power on the workload      122.4 mW                125.4 mW                125.4 mW
+Static drop                0.38%                   0.39%                   0.39%
+Sign-off                   run 033, PASS           run 036, PASS           run 042, OPEN (slew
+                                                                           of 15 LLR data nets)
+=========================  ======================  ======================  ======================
 
 The shorter period costs 0.47 ns on core paths and 0.93 ns on ``axi_clk``
 paths (*Coimbra-RDFE design review*, R11).

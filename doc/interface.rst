@@ -63,6 +63,13 @@ holds its value until the next pulse. There is no ready. For an odd sample
 taken at edge t when the block is idle, ``llr_valid`` is registered high at
 edge t+16, so it is seen at edge t+17.
 
+Each LLR field is a two's-complement 6-bit number. The FEC decoder sees
+-32 to +31 from the first and second revisions, where -32 stands for every
+``x >> 7`` at or below -32, and -31 to +31 from the third, which never sends
+``6'b100000`` (specification, *Demapper*). A decoder that must work with
+all three can treat -32 as -31, since that is what the third revision sends
+for the same soft value. In QPSK, bits 23:12 are 0 in every revision.
+
 Reset timing
 ------------
 

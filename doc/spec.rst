@@ -396,7 +396,21 @@ Demapper
 
 The demapper sends four 6-bit LLRs at ``F + 14`` with a one-cycle
 ``llr_valid`` pulse, for every combined symbol. A positive LLR favours
-bit 0. ``L(x) = sat_6(x >> 7)``, so one decision unit is 8 LLR steps.
+bit 0. ``L(x)`` is ``x >> 7`` clipped to the revision's range, so one
+decision unit is 8 LLR steps.
+
+==========================  ==============  ===============================
+Revision                    LLR range       Code ``6'b100000``
+==========================  ==============  ===============================
+First (80 MHz)              -32 to +31      sent for ``x >> 7`` <= -32
+Second (83.2 MHz)           -32 to +31      sent for ``x >> 7`` <= -32
+Third (83.2 MHz, metal)     -31 to +31      never sent
+==========================  ==============  ===============================
+
+The third revision clips symmetrically. With -32 allowed, a bit-1 decision
+can carry one step more confidence than any bit-0 decision, and a soft
+decoder that takes LLR magnitudes as given weighs the two bit values
+unequally. Every other behaviour of the three revisions is the same.
 
 ===========  ================  ===================================
 Bits         QPSK              16QAM

@@ -27,3 +27,17 @@ rdfe_eco,setup_slack_ns,0.037509
 rdfe_eco,synth_cells,44610
 rdfe_eco,timed_endpoints,29054
 rdfe_eco,wire_length_um,2.68249e+06
+rdfe_meco,bench_cycles_per_symbol,8
+rdfe_meco,cell_area_um2,578459
+rdfe_meco,core_area_um2,4.22148e+06
+rdfe_meco,die_area_um2,4.31469e+06
+rdfe_meco,excepted_endpoints,5258
+rdfe_meco,exceptions,8
+rdfe_meco,hold_slack_ns,0.085692
+rdfe_meco,max_delays_ns,76.057
+rdfe_meco,period_ns,12.019
+rdfe_meco,power_mw,125.418
+rdfe_meco,setup_slack_ns,0.02973
+rdfe_meco,synth_cells,44106
+rdfe_meco,timed_endpoints,29054
+rdfe_meco,wire_length_um,2.68631e+06

@@ -43,6 +43,10 @@ step equivalence make eq
 step spares make check-spares check-spares-test
 step signoff_early signoff run signoff/rdfe.toml --early "$BUILD/pnr/3_place.def" --out "$BUILD/signoff_early"
 
+# THIRD REVISION: PATCHED SOURCES, CASES AND BENCH, MASK CHECK'S OWN TEST
+step meco_bench make meco-bench THREADS=4
+step masks_test make check-masks-test
+
 echo
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
