@@ -1,6 +1,8 @@
 # TOOL COMMANDS
 SYNTH_RUN := gatesyn
 PNR_RUN := laypnr -no_init -no_splash -threads $(THREADS) -exit
+# The same with a thread count of its own, for a stage that pins it
+pnr_run_threads = laypnr -no_init -no_splash -threads $(1) -exit
 SIM_RUN := poppy sim --threads $(THREADS) --build-threads $(THREADS)
 EQ_RUN := eqcheck
 
