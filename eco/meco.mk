@@ -45,6 +45,7 @@ $(MECO_DIR)/synth/rdfe.v: $(MECO_SRC)/patched tools/synth.tcl $(SDC_FILES) $(SRA
 MECO_LAYOUT := $(MECO_DIR)/layout
 MECO_GATES := eco/meco/fix.gates
 MECO_TOP_LAYER ?= met2
+MECO_THREADS := 4  # the router's result depends on its thread count
 MECO_ENV := $(FLOW_ENV) MECO_LAYOUT=$(MECO_LAYOUT) MECO_BASE_DEF=$(ECO_DIR)/final.def \
   MECO_EDITS=$(MECO_LAYOUT)/edits.txt MECO_USED=$(MECO_LAYOUT)/used.txt MECO_TOP_LAYER=$(MECO_TOP_LAYER)
 
@@ -83,7 +84,7 @@ $(MECO_LAYOUT)/routed.sum: $(MECO_LAYOUT)/edits.txt $(MECO_LAYOUT)/layers eco/me
 	$(call content_sum,$(ECO_DIR)/final.def $(MECO_LAYOUT)/edits.txt $(MECO_LAYOUT)/layers eco/metal.tcl)
 
 $(MECO_LAYOUT)/routed_scratch.def: $(MECO_LAYOUT)/routed.sum
-	$(call meco_stage_run,$(PNR_RUN) eco/metal.tcl,metal)
+	$(call meco_stage_run,$(call pnr_run_threads,$(MECO_THREADS)) eco/metal.tcl,metal)
 
 $(MECO_LAYOUT)/final.def: $(MECO_LAYOUT)/routed_scratch.def eco/splice_def.py
 	python3 eco/splice_def.py $(ECO_DIR)/final.def $(MECO_LAYOUT)/routed_scratch.def \
