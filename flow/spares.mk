@@ -62,9 +62,12 @@ check-spares-test: $(FLOW_DIR)/6_final.odb
 	echo spare_m99_nand2 > $(SPARE_TEST_DIR)/unknown_used.txt
 	$(call spare_expect_fail,--def $(FLOW_DIR)/6_final.def --netlist $(FLOW_DIR)/6_final.v \
 	  --used $(SPARE_TEST_DIR)/unknown_used.txt,unknown-used,every used spare is in the plan)
-	# a spare listed as used may drive a load
+	# a spare listed as used may drive a load, and must in both views
 	grep -o 'spare_m[0-9]*_nand2' $(SPARE_TEST_DIR)/loaded.out | head -1 > $(SPARE_TEST_DIR)/used.txt
 	test -s $(SPARE_TEST_DIR)/used.txt
-	$(CHECK_SPARES) --def $(SPARE_TEST_DIR)/loaded.def --netlist $(FLOW_DIR)/6_final.v \
+	grep -q "$$(cat $(SPARE_TEST_DIR)/used.txt)" $(SPARE_TEST_DIR)/loaded-netlist.out
+	$(CHECK_SPARES) --def $(SPARE_TEST_DIR)/loaded.def --netlist $(SPARE_TEST_DIR)/loaded-netlist.v \
 	  --used $(SPARE_TEST_DIR)/used.txt > $(SPARE_TEST_DIR)/used.out
+	$(call spare_expect_fail,--def $(SPARE_TEST_DIR)/loaded.def --netlist $(FLOW_DIR)/6_final.v \
+	  --used $(SPARE_TEST_DIR)/used.txt,used-idle-netlist,every used spare drives a load (netlist))
 	@echo "check-spares rejects every fault"
