@@ -54,6 +54,44 @@ Masks changed              mcon 3.19 um², met1 429.95 um², via 7.85 um²,
                            met2 197.29 um² (XOR of merged regions)
 =========================  ====================================================
 
+Spare map
+---------
+
+From ``build/meco/layout/spare_map.txt``: gate, type, spare, its lower-left
+corner in um, and for each pin the Manhattan distance in um to the nearest
+pin it joins, with the map's slew estimate in ns where that is over 0.5 ns
+(an estimate only; the sign-off figures are below). ``spare_map.csv`` gives
+the joined pin of each row.
+
+::
+
+  load_n     buf    spare_m67_buf      ( 1524.44  1079.84)  A:42
+  f0_high12  or2    spare_m68_or2      ( 1686.82  1096.16)  A:128/0.60  B:132/0.62
+  f0_low34   nor2   spare_m68_nor2     ( 1683.14  1093.44)  A:118/0.57  B:131/0.61
+  f0_low     mux2   spare_m68_mux2     ( 1665.20  1093.44)  A0:17  S:22  A1:0
+  f0_set_n   nand2  spare_m68_nand2    ( 1682.68  1096.16)  B:179/0.78  A:22
+  f0_bit0n   inv    spare_m68_inv      ( 1689.12  1096.16)  A:140/0.65
+  f0_bit0    oai21  spare_m68_oai21    ( 1673.02  1093.44)  A1:13  A2:161  B1:18  Y:130/0.70
+  f1_high12  or2    spare_m67_or2      ( 1530.42  1077.12)  A:48  B:71
+  f1_low34   nor2   spare_m67_nor2     ( 1528.12  1077.12)  A:49/0.80  B:52/0.53
+  f1_low     mux2   spare_m67_mux2     ( 1502.82  1077.12)  A0:24  S:27  A1:0
+  f1_set_n   nand2  spare_m67_nand2    ( 1522.14  1077.12)  B:47/0.56  A:20
+  f1_bit0n   inv    spare_m67_inv      ( 1532.72  1077.12)  A:62/0.70
+  f1_bit0    oai21  spare_m67_oai21    ( 1513.86  1074.40)  A1:12  A2:17  B1:18  Y:90/0.53
+  f2_high12  or2    spare_m73_or2      ( 1612.76  1098.88)  A:104/0.51  B:104/0.51
+  f2_low34   nor2   spare_m73_nor2     ( 1613.68  1096.16)  A:111/0.57  B:110/1.03
+  f2_low     mux2   spare_m73_mux2     ( 1590.22  1098.88)  A0:24  S:20  A1:0
+  f2_set_n   nand2  spare_m73_nand2    ( 1606.78  1098.88)  B:110/0.53  A:18
+  f2_bit0n   inv    spare_m73_inv      ( 1615.06  1098.88)  A:99/0.94
+  f2_bit0    oai21  spare_m73_oai21    ( 1598.96  1096.16)  A1:12  A2:90  B1:15  Y:95/0.55
+  f3_high12  or2    spare_m72_or2      ( 1443.02  1109.76)  A:74  B:82
+  f3_low34   nor2   spare_m72_nor2     ( 1420.48  1104.32)  A:143/0.65  B:145/0.66
+  f3_low     mux2   spare_m72_mux2     ( 1419.56  1112.48)  A0:10  S:27  A1:0
+  f3_set_n   nand2  spare_m72_nand2    ( 1429.22  1107.04)  B:138/0.58  A:13
+  f3_bit0n   inv    spare_m72_inv      ( 1445.32  1109.76)  A:61
+  f3_bit0    oai21  spare_m72_oai21    ( 1419.10  1107.04)  A1:11  A2:132  B1:26  Y:89/0.53
+  nets whose slew estimate is over 0.5 ns: 23 _40672_ _40673_ _40674_ _40675_ _40676_ _40677_ _40696_ _40710_ _40715_ _40717_ _40718_ _40719_ _40720_ _40721_ _40722_ _40723_ _40742_ _40744_ _40746_ meco_f0_bit0 meco_f1_bit0 meco_f2_bit0 meco_f3_bit0
+
 Timing
 ------
 

@@ -20,7 +20,9 @@
 #             that name D:REG
 #   > net     the gate drives a new net that only this list reads
 #
-# Each field takes the same six gates, one of each type, so that a field
+# Written plainly (three NOR2, two NAND2 and an OR2 a field) the four fields
+# would take twelve NOR2 spares, the twelfth nearest over 300 um away. Each
+# field is therefore rewritten from six gates of six types, so that a field
 # fits one spare module:
 #
 #   low   = ~(D1 | D2) & ~(D3 | D4)       OR2, NOR2, and a MUX2 with A1 tied

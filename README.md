@@ -8,7 +8,9 @@ loop, weights them by LMS, combines them, cancels intersymbol interference
 with a 16-tap DFE and sends four 6-bit LLRs per symbol to the FEC decoder. An
 AXI4-Lite slave holds the configuration. The block is one flat sky130hd
 layout with eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros, at 80 MHz in the
-first revision and 83.2 MHz in the second.
+first revision and 83.2 MHz in the second. The third revision is the second
+with its LLRs clipped symmetrically to -31..+31, a change made in metal
+alone through the spare cells.
 
 ![Layout of the second revision without wires](doc/img/rdfe_overview.png)
 
@@ -19,6 +21,51 @@ sample writer (purple) along the south edge and beside the SRAMs. Pins are
 yellow. Cells between registers are coloured by the unit of most of their
 neighbours. Each black square is one of the 84 modules of tied-off spare
 cells, drawn larger than it is (a module is 28.5 x 5.4 um).
+
+## Release 1.2
+
+Release 1.2 adds the third revision. The specification now clips each LLR to
+-31..+31 so that the code `6'b100000` is never sent, because a soft decoder
+that takes LLR magnitudes as given would otherwise weigh the two bit values
+unequally (`doc/spec.rst`, section Demapper). The second revision's masks
+are taken as built, and the change is made in metal with 25 of the 1,092
+spare cells: no cell is added, moved, resized or removed, and only the mcon,
+met1, via and met2 masks change. The first and second revisions are those
+of release 1.1, rebuilt unchanged.
+
+![Third revision: the four spare modules used, ringed in red](doc/img/rdfe_meco_overview.png)
+
+![Patch region: LLR registers (blue), used spares (red), the changed nets on met1 (green) and met2 (orange)](doc/img/rdfe_meco_patch.png)
+
+How it is built (`doc/eco.rst`, section Metal-only changes):
+
+- The frozen RTL, model, case generator and testbench are not edited. The
+  change is the patch set in `eco/meco/`, which make applies to copies in
+  `build/meco/src`; `design_meco.json` names the copies.
+- `eco/meco/fix.gates` is the gate-level difference, six gates a field and a
+  buffer, and `eco/map_spares.py` maps it onto the nearest free spares,
+  weighing each tap by its driver's strength.
+- `eco/metal.tcl` routes the 54 changed nets alone, on met1 and met2, in a
+  scratch session that holds every other net as special wiring, and
+  `eco/splice_def.py` splices their wiring into a copy of the second
+  revision's DEF. No antenna repair is run; the antenna check passes.
+- Checks: every other net, all 861 clock nets among them, keeps its wiring
+  (`make meco-check-wires`); the mask check XORs every GDS layer and
+  datatype and finds only the four routing masks changed (`make
+  check-masks`); the patched RTL is proved equal to the frozen RTL with each
+  `100000` field mapped to `100001` (`make meco-proof`), and both wrong
+  clippings of the review are rejected (`make meco-proof-test`).
+
+The third revision is not signed off. Run 042 ends `SIGNOFF OPEN`: 31
+checks pass, equivalence, the frozen check (0 cells changed) and the
+directed bench among them, and the electrical check fails. The LLR
+registers' data nets are driven by small cells (o21ai_0 to a22o_1) that the
+flow sized for a few microns, the nearest spare module lies 40 to 180 um
+away, and 15 of the 24 tapped nets pass the constraints' 0.5 ns slew limit
+at ss_100C_1v60 (worst 0.98 ns). Setup through the patch has +2.35 ns, but
+metal alone cannot shorten the taps, so the item stands in
+`signoff/pending` (run records 041 and 042). `--release` therefore cannot
+pass on the third revision.
 
 ## Release 1.1
 
@@ -101,6 +148,22 @@ with a 10% derate, so those figures are estimates.
 | Scan | 8 chains, full scan | 750 to 751 flops (core), 453 (AXI), all shift true at 25 MHz; spare flops on no chain | 037 | same | 037 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back within 4.1 ps | 037 | built, read back within 4.1 ps | 037 |
 
+Third revision, release 1.2, from the whole sign-off run 042 of commit
+`d6378a9` and the own checks of the same layout (run record 042):
+
+| Target | Specification | Third revision, 83.2 MHz | Run |
+|---|---|---|---|
+| Core clock | 12.019 ns at ss, 1.60 V, 100 C, 5% OCV | setup +0.030 ns, TNS 0; through the patch +2.35 ns | 042 |
+| Hold | 50 ps uncertainty, ss and ff | +0.086 ns (ff); through the patch +0.46 ns | 042 |
+| LLR range | -31 to +31, `6'b100000` never sent | directed checks in `qpsk_drift` and `qam16_drift` pass; proof against the mapped frozen RTL | 042 |
+| Metal-only change | no cell added, moved, resized or removed | 0, 0, 0, 0 (frozen check); clock tree and met5 unchanged | 042 |
+| Masks | the fewer the better | mcon, met1, via, met2 changed; nothing up to li1, nor via2 to met5 | 042 |
+| Spares | nearest of their type | 25 in 4 modules, largest distance 179.2 um | 042 |
+| Slew | 0.5 ns (constraints) | 15 LLR data nets over at ss (worst 0.98 ns): open | 042 |
+| Static IR drop | 3% per rail | 0.39% (7.0 mV) | 042 |
+| Power (workload) | none | 125.4 mW | 042 |
+| DRC, LVS | clean | 0 markers, clean (SRAMs as black boxes) | 042 |
+
 Release 1.0's figures (runs 025 to 029, commit `cdd2e3a`) are in the cost
 table above and in run record 025. Run commits: 030 and 031 `ae221ca`, 032
 and 033 `af31702`, 034 to 036 `81fc86e`, 037 to 040 `591b06c`
@@ -137,7 +200,13 @@ Closed:
 - Release 1.0: `make signoff` from a clean checkout and `--release` on both
   configurations pass (run records 019 and 025).
 - Release 1.1: `make signoff` from a clean checkout and `--release` on both
-  configurations pass (run record 037). `signoff/pending` is empty.
+  configurations pass (run record 037).
+- The third revision's sources, cases and bench as patches on copies, its
+  directed checks, the frozen bench's recorded failures on the patched RTL
+  (`gaps` alone), the proof of the change and its test, the metal-only
+  stage with its wiring, spare-cell and mask checks, equivalence of the
+  patched layout, its views (`make views REV=meco`, read back within
+  4.2 ps), and every sign-off check but one (run 042).
 
 RTL freeze: the RTL is frozen at commit `0ade19c`. The block is flat, so
 flat timing across levels does not arise.
@@ -165,11 +234,24 @@ Open:
 - The ECO's detailed route also rewired 27 signal nets beside the changed
   cells, which were not held (22 in release 1.0). No clock net changed
   (`make eco-check-wires`, `doc/eco.rst`).
-- Spare cells: no metal-only change has been made with them, so the steps
-  in `doc/eco.rst` (section Metal-only changes) are untried. The distance
-  bound is measured between cell centres, not along a routed wire. The
-  spare flops are on no scan chain, so a change that uses one adds an
-  untested flop unless it also stitches it in.
+- The third revision breaks the 0.5 ns slew limit on 15 LLR register data
+  nets (worst 0.98 ns at ss, 0.55 ns at tt), so it ends `SIGNOFF OPEN` and
+  `--release` cannot pass on it (`signoff/pending`, run records 041 and 042,
+  design review N1). The first and second revisions are signed off.
+- The clipping proof is three jobs, not one: a whole-block job with the map
+  gave no verdict in 32 minutes. It covers six fingers, and the demapper
+  from its reset only (`eco/meco/proof/README.rst`).
+- The third revision's directed values come from a tail appended to each
+  drift case (finger 0 alone at a fixed weight), not from tracking, and
+  exact class boundaries (+4096, -31 against -32) are not all hit. The bench
+  patch also delays the post-reset output assertions by one edge, a
+  start-up race of the frozen bench that only the four-state simulator
+  shows; the frozen bench keeps it.
+- Spare cells: the distance bound is measured between cell centres, not
+  along a routed wire. The spare flops are on no scan chain, so a change
+  that uses one adds an untested flop unless it also stitches it in.
+  Spares lie in 240 um bins, too far from pipeline-end registers for taps
+  on small drivers (design review N1).
 
 ## Building and testing
 
@@ -183,8 +265,10 @@ block with its flow checks, holds the placed design to the floorplan and scan
 targets, runs the scan shift and reset simulations, proves the placed netlist
 equal to the RTL and runs the sign-off command's early checks on the placed
 DEF. It also plays the directed feedback-width case, proves the two
-surviving mutants unseen with the formal tool `sby`, and routes the base to
-run the spare-cell check and its test. It prints `N passed, N failed`.
+surviving mutants unseen with the formal tool `sby`, routes the base to
+run the spare-cell check and its test, runs the third revision's patched
+bench through the sign-off command, and runs the mask check's own test. It
+prints `N passed, N failed`.
 
 `make place` builds the layout through detailed placement in `build/`, the
 spare cells included, and `make final` to GDS. `make check-spares` holds
@@ -193,9 +277,14 @@ spare-cell map of each revision. `make eco` runs the timing ECO rounds of the se
 revision on that routed database, `make eco-eq` proves each round's netlist
 and `make eco-checks` runs the own checks on it. `make views REV=base` or
 `REV=eco` builds the hand-off views, and `make views-readback` reads them
-back. `make signoff` rebuilds both revisions from a clean checkout, runs the
-project's own checks and the views of each, and then one whole sign-off run
-for each revision. The tools that each step needs, and their versions, are
+back. For the third revision, `make meco` runs the metal-only stage on the
+second revision's layout, `make meco-checks` its own checks, `make
+meco-proof` and `meco-proof-test` the clipping proof, `make meco-bench`,
+`meco-bench-sim` and `meco-frozen-bench` its bench and the frozen bench on
+its RTL, and `make check-masks` the mask comparison. `make signoff`
+rebuilds all three revisions from a clean checkout, runs the project's own
+checks and the views of each, and then one whole sign-off run for each
+revision. The tools that each step needs, and their versions, are
 listed in `tools/README.rst`. The sign-off command `signoff` must be
 installed; it is the project's sign-off and only its `SIGNOFF PASS` counts
 as signed off.
@@ -210,9 +299,9 @@ as signed off.
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC for the `func` and `shift` modes; `eco/` holds the second revision's `func` |
-| `eco/` | timing ECO rounds of the second revision and their make include |
+| `eco/` | timing ECO rounds of the second revision; the third revision's patch set, gate list, metal-only stage and proof |
 | `flow/` | floorplan, power grid, scan, placement and spare cells, clock tree, routing and view stages |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of the three revisions, locked limits and open items |
 | `scripts/` | the project's own checks |
 | `runs/` | run table and run records |
