@@ -41,3 +41,7 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 040,591b06c,signoff,6,44610,0.038,0.000,0.086,0,0,4314688,50.9,--release on the second revision; SIGNOFF PASS; folded into record 037
 041,2b8c61b,signoff,6,44610,0.022,0.000,0.086,0,0,4314688,50.9,third revision first metal-only layouts (four steps); sign-off layout and timing groups with --only; electrical fails on LLR data-net slew (38 pins at 1.868 ns worst in the first step; 44 at 0.978 ns in the last)
 042,d6378a9,signoff,6,44610,0.030,0.000,0.086,0,0,4314688,50.9,third revision whole sign-off with --record; SIGNOFF OPEN (31 passed; electrical pending: 15 LLR data nets over 0.5 ns slew at ss); 25 spares; 0 cells changed; masks mcon met1 via met2
+043,8fd04f5,signoff,6,44610,0.240,0.000,0.086,0,0,4314688,50.8,release 1.2 rebuilt: make signoff from a clean checkout (71 min); rdfe PASS 31; rdfe_eco PASS 32; rdfe_meco OPEN 32 passed electrical pending; layouts equal release 1.1 and run 042
+044,8fd04f5,signoff,6,44610,0.240,0.000,0.086,0,0,4314688,50.8,--release on the first revision; SIGNOFF PASS; folded into record 043
+045,8fd04f5,signoff,6,44610,0.038,0.000,0.086,0,0,4314688,50.9,--release on the second revision; SIGNOFF PASS; folded into record 043
+046,8fd04f5,signoff,6,44610,0.030,0.000,0.086,0,0,4314688,50.9,--release on the third revision; SIGNOFF FAIL (electrical open; a release allows none); folded into record 043

@@ -124,17 +124,19 @@ slack at 80 MHz (run record 033), and left the base 0.07 ns further from
 
 ## Targets and results
 
-Release 1.1. The second revision is the routed first revision after two
-timing ECO rounds that resize 121 cells. Figures come from the release runs
-039 and 040 of commit `591b06c`, and from the own checks of the same
-build (record 037); they equal those of the whole sign-off runs 033 (first
-revision, commit `af31702`) and 036 (second revision, commit `81fc86e`). Paths through the SRAMs rest on their typical-only timing view
-with a 10% derate, so those figures are estimates.
+Release 1.2. The second revision is the routed first revision after two
+timing ECO rounds that resize 121 cells. Figures for the first two
+revisions come from the release runs 044 and 045 of commit `8fd04f5` and
+the own checks of the same clean build (record 043); they equal those of
+release 1.1 (runs 039 and 040, commit `591b06c`) and of the whole sign-off
+runs 033 and 036, and the layouts are the same byte for byte. Paths
+through the SRAMs rest on their typical-only timing view with a 10%
+derate, so those figures are estimates.
 
 | Target | Specification | First revision, 80 MHz | Run | Second revision, 83.2 MHz | Run |
 |---|---|---|---|---|---|
-| Core clock | 12.5 ns, then 12.019 ns, at ss, 1.60 V, 100 C, 5% OCV | setup +0.240 ns, TNS 0 | 039 | setup +0.038 ns, TNS 0 | 040 |
-| Hold | 50 ps uncertainty, ss and ff | +0.086 ns (ff) | 039 | +0.086 ns (ff) | 040 |
+| Core clock | 12.5 ns, then 12.019 ns, at ss, 1.60 V, 100 C, 5% OCV | setup +0.240 ns, TNS 0 | 044 | setup +0.038 ns, TNS 0 | 045 |
+| Hold | 50 ps uncertainty, ss and ff | +0.086 ns (ff) | 044 | +0.086 ns (ff) | 045 |
 | Scan shift mode | 40 ns | setup +9.708 ns, recovery +9.609 ns, hold +0.086 ns | 039 | setup +9.708 ns, recovery +9.609 ns, hold +0.086 ns | 040 |
 | Late change | by timing ECO, at most 3% of cells disturbed | | | 122 of 64,963 cells (0.19%): 121 resized, 35 moved, none added | 032, 040 |
 | Spare cells | metal-only changes after the masks | 84 modules, 1,092 cells (1.7%), every register within 300 um of each type (largest 252.4 um) | 037 | the same spares, untouched by the rounds | 037 |
@@ -149,7 +151,9 @@ with a 10% derate, so those figures are estimates.
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back within 4.1 ps | 037 | built, read back within 4.1 ps | 037 |
 
 Third revision, release 1.2, from the whole sign-off run 042 of commit
-`d6378a9` and the own checks of the same layout (run record 042):
+`d6378a9` and the own checks of the same layout (run record 042). The
+clean build of record 043 gave the same layout and figures, and its
+`--release` run 046 fails on the open slew item:
 
 | Target | Specification | Third revision, 83.2 MHz | Run |
 |---|---|---|---|
@@ -165,7 +169,8 @@ Third revision, release 1.2, from the whole sign-off run 042 of commit
 | DRC, LVS | clean | 0 markers, clean (SRAMs as black boxes) | 042 |
 
 Release 1.0's figures (runs 025 to 029, commit `cdd2e3a`) are in the cost
-table above and in run record 025. Run commits: 030 and 031 `ae221ca`, 032
+table above and in run record 025. Run commits: 041 `2b8c61b`, 042
+`d6378a9`, 043 to 046 `8fd04f5`, 030 and 031 `ae221ca`, 032
 and 033 `af31702`, 034 to 036 `81fc86e`, 037 to 040 `591b06c`
 (`runs/runs.csv`).
 
@@ -207,6 +212,12 @@ Closed:
   stage with its wiring, spare-cell and mask checks, equivalence of the
   patched layout, its views (`make views REV=meco`, read back within
   4.2 ps), and every sign-off check but one (run 042).
+- Release 1.2: `make signoff` from a clean checkout builds all three
+  revisions (status 0, 71 minutes); `--release` passes on the first and
+  second (runs 044 and 045) and fails on the third (run 046), whose slew
+  item is open (run record 043). Release 1.1 stays buildable from commit
+  `591b06c`. Later commits change documents, records and a comment of
+  the gate list only (its edits are the same).
 
 RTL freeze: the RTL is frozen at commit `0ade19c`. The block is flat, so
 flat timing across levels does not arise.
