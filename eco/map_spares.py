@@ -2,21 +2,20 @@
 """Maps the gates of a metal-only patch onto unused spare cells.
 
 Reads the gate list, the spare plan and the routed DEF of the revision that
-the patch changes. Gates are taken in list order, which is their order from
-the registers' data nets to the new data; each lands on the free spare of its
-type nearest the pins it joins. Writes the connection edits that the
-metal-only stage applies, the list of used spares for the spare-cell check,
-and a report with every gate's spare, place and distance to each joined pin.
-Fails on an unknown register, type or gate, on a spare whose inputs are not
-all on its module's tie net, and on a distance above --bound.
+the patch changes. Each gate lands on a free spare of its type, so that the
+summed wire of the patch is least while every net it taps or drives keeps
+the reach model's slew estimate within the bound. Writes the connection
+edits that the metal-only stage applies, the list of used spares for the
+spare-cell check, and a report with every gate's spare, place, distance and
+estimate for each joined pin. Fails on an unknown net, port, type or gate,
+on a spare whose inputs are not all on its module's tie net, and on any
+estimate over the bound.
 """
 import argparse
 import itertools
 import re
 import sys
 
-COMPONENT = re.compile(r"^- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
-PIN = re.compile(r"\( (\S+) (\S+) \)")
 OUTPUTS = {"X", "Y"}
 PINS = {
     "inv": ("A",), "nand2": ("A", "B"), "nor2": ("A", "B"), "and2": ("A", "B"), "or2": ("A", "B"),
@@ -44,8 +43,8 @@ def read_gates(path):
         pins = dict(word.split("=", 1) for word in inputs.split())
         if sorted(pins) != sorted(PINS[kind]):
             raise SystemExit(f"{path}:{number}: {kind} needs pins {' '.join(PINS[kind])}")
-        if output != "net" and not output.startswith("D:"):
-            raise SystemExit(f"{path}:{number}: output must be 'net' or D:REGISTER")
+        if output != "net" and not output.startswith("port:"):
+            raise SystemExit(f"{path}:{number}: output must be 'net' or port:NAME")
         gates.append({"name": name, "type": kind, "inputs": pins, "output": output, "group": group})
     if not gates:
         raise SystemExit(f"no gate in {path}")
@@ -93,57 +92,6 @@ def read_lef(paths):
     return masters
 
 
-def read_def(path):
-    components, nets, dbu = {}, {}, 1000
-    section, lines = None, []
-    for line in open(path):
-        words = line.split()
-        if section is None:
-            if words and words[0] == "UNITS":
-                dbu = int(words[3])
-            elif words and words[0] in ("COMPONENTS", "NETS"):
-                section = words[0]
-            continue
-        if line.startswith("END " + section):
-            section = None
-            continue
-        lines.append(line.strip())
-        if not line.rstrip().endswith(";"):
-            continue
-        text = " ".join(lines)
-        lines = []
-        if not text.startswith("- "):
-            continue
-        if section == "COMPONENTS":
-            match = COMPONENT.match(text)
-            if match:
-                components[match.group(1)] = {
-                    "master": match.group(2), "xy": (int(match.group(4)) / dbu, int(match.group(5)) / dbu),
-                    "orient": match.group(6)}
-        else:
-            name = text.split()[1]
-            nets[name] = [pin for pin in PIN.findall(text.split(" + ")[0]) if pin[0] != "PIN"]
-    if not components or not nets:
-        raise SystemExit(f"{path} lacks its COMPONENTS or NETS section")
-    return components, nets
-
-
-def read_liberty(path):
-    """Largest load of every output pin, pF."""
-    limits = {}
-    text = open(path).read()
-    for cell in re.split(r"\n\s*cell\s*\(\s*\"?", text)[1:]:
-        name = re.split(r"[\")]", cell, maxsplit=1)[0]
-        for match in re.finditer(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n\s{8}\}", cell, re.S):
-            body = match.group(2)
-            load = re.search(r"max_capacitance\s*:\s*([\d.]+)", body)
-            if re.search(r"direction\s*:\s*\"?output", body) and load:
-                limits[(name, match.group(1))] = float(load.group(1))
-    if not limits:
-        raise SystemExit(f"no output pin limit read from {path}")
-    return limits
-
-
 def pin_place(components, masters, instance, pin):
     component = components[instance]
     master = masters[component["master"]]
@@ -164,13 +112,16 @@ def unescape(name):
 
 
 def main():
+    import reach as model_lib
+
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--gates", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--liberty", required=True, help="slow-corner Liberty, for the drivers' load limits")
-    parser.add_argument("--bound", type=float, required=True, help="largest gate-pin to joined-pin distance, um")
+    parser.add_argument("--liberty", required=True, help="slow-corner Liberty, for the transition tables")
+    parser.add_argument("--figures", required=True, help="driver, load and slew of the tapped nets")
+    parser.add_argument("--model", required=True, help="the reach model's calibration")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--used", required=True)
     parser.add_argument("--report", required=True)
@@ -179,28 +130,28 @@ def main():
     gates = read_gates(args.gates)
     plan = read_plan(args.plan)
     masters = read_lef(args.lef)
-    components, nets = read_def(args.def_file)
-    limits = read_liberty(args.liberty)
+    components, nets, ports, segments = model_lib.read_routed_def(args.def_file)
+    figures = model_lib.read_figures(args.figures)
+    model = model_lib.read_model(args.model)
+    tables = model_lib.read_transitions(args.liberty)
+    caps = model_lib.input_caps(args.liberty)
+    bound = model_lib.SLEW_LIMIT_NS - model["largest_error_ns"]
 
     pin_net = {}
     for net, pins in nets.items():
         for instance, pin in pins:
             pin_net[(instance, pin)] = net
 
-    registers = {}
-    for instance in components:
-        base = unescape(instance).split("$")[0]
-        registers.setdefault(base, []).append(instance)
-
-    def register_d(reference):
-        name = reference[2:]
-        found = registers.get(name, [])
-        if len(found) != 1:
-            raise SystemExit(f"register {name}: {len(found)} instances in the DEF")
-        net = pin_net.get((found[0], "D"))
-        if net is None:
-            raise SystemExit(f"register {name} has no net on its D pin")
-        return found[0], net
+    # PORT BUFFERS
+    port_buffers = {}
+    for net, port in ports.items():
+        drivers = [(instance, pin) for instance, pin in nets[net] if pin in OUTPUTS]
+        if len(drivers) == 1:
+            instance = drivers[0][0]
+            inputs = [pin for pin in masters[components[instance]["master"]]["pins"] if (instance, pin) in pin_net
+                      and pin not in OUTPUTS]
+            if len(inputs) == 1:
+                port_buffers[port] = (instance, inputs[0])
 
     # FREE SPARES
     free = {}
@@ -218,50 +169,32 @@ def main():
         free.setdefault(cell["type"], []).append(name)
 
     # JOINED PINS
-    # Register data nets are tapped at their nearest pin, and a gate's input
-    # from another gate is measured to that gate's output pin.
     names = [gate["name"] for gate in gates]
     for gate in gates:
         for pin, source in gate["inputs"].items():
-            if source.startswith("D:"):
-                gate.setdefault("taps", []).append((pin, register_d(source)[1]))
-            elif source.startswith("net:"):
-                if source[4:] not in nets:
-                    raise SystemExit(f"gate {gate['name']}: no net {source[4:]} in the DEF")
-                gate.setdefault("taps", []).append((pin, source[4:]))
+            if source.startswith("net:"):
+                net = source[4:]
+                if net not in nets:
+                    raise SystemExit(f"gate {gate['name']}: no net {net} in the DEF")
+                if net not in figures:
+                    raise SystemExit(f"gate {gate['name']}: net {net} has no figure in {args.figures}")
+                if net in ports:
+                    raise SystemExit(f"gate {gate['name']}: net {net} is a port net, which the patch keeps")
+                gate.setdefault("taps", []).append((pin, net))
             elif source == "tie":
                 gate.setdefault("ties", []).append(pin)
             elif source in names[:names.index(gate["name"])]:
                 gate.setdefault("links", []).append((pin, source))
             else:
-                raise SystemExit(f"gate {gate['name']}: input {source} is neither a register nor an earlier gate")
-        gate["sink"] = register_d(gate["output"])[0] if gate["output"].startswith("D:") else None
+                raise SystemExit(f"gate {gate['name']}: input {source} is neither a net nor an earlier gate")
+        gate["sink"] = None
+        if gate["output"].startswith("port:"):
+            port = gate["output"][5:]
+            if port not in port_buffers:
+                raise SystemExit(f"gate {gate['name']}: no port buffer drives {port}")
+            gate["sink"] = port_buffers[port]
         if not free.get(gate["type"]):
             raise SystemExit(f"gate {gate['name']}: no free {gate['type']} spare")
-
-    # SLEW ESTIMATE
-    # The constraints hold every net to a 0.5 ns slew, which a small cell
-    # reaches long before its Liberty load limit. A first layout of the
-    # patch gave, at the slow corner, slews near 0.15 ns + 0.35 ps times the
-    # tap's distance in um over the driver's load limit in pF; an estimate
-    # over the limit costs far more than distance does.
-    def driver_limit(master, pin):
-        limit = limits.get((master, pin))
-        if limit is None:
-            raise SystemExit(f"no load limit for {master}/{pin}")
-        return limit
-
-    def net_limit(net):
-        for instance, pin in nets[net]:
-            if pin in OUTPUTS:
-                return driver_limit(components[instance]["master"], pin)
-        raise SystemExit(f"net {net} has no driver")
-
-    net_limits = {net: net_limit(net) for gate in gates for _, net in gate.get("taps", [])}
-    SLEW_LIMIT_NS = 0.5
-
-    def slew(far, limit):
-        return 0.15 + 0.00035 * far / limit
 
     def output_pin(spare):
         return "X" if "X" in masters[components[spare]["master"]]["pins"] else "Y"
@@ -273,59 +206,67 @@ def main():
             places[(instance, pin)] = pin_place(components, masters, instance, pin)
         return places[(instance, pin)]
 
-    taps = {}
+    net_places = {}
 
     def tap(spare, pin, net):
-        """Nearest pin of a register data net to a spare's pin, and its distance."""
-        if (spare, pin, net) not in taps:
-            here = place(spare, pin)
-            nearest = min(nets[net], key=lambda p: distance(here, place(*p)))
-            taps[(spare, pin, net)] = (nearest, distance(here, place(*nearest)))
-        return taps[(spare, pin, net)]
+        """Reach from a spare's pin to a tapped net's wiring."""
+        if net not in net_places:
+            net_places[net] = [place(*p) for p in nets[net]]
+        return model_lib.reach(place(spare, pin), net, segments, net_places[net])
+
+    def pin_cap(spare, pin):
+        return caps[(components[spare]["master"], pin)]
+
+    # NEW NETS
+    # A new net has no figure of its own: its driver is read at the input
+    # slew below, which no tapped net of the table exceeds.
+    NEW_INPUT_SLEW_NS = 0.45
+
+    def new_net_slew(spare, loads):
+        wire = sum(distance(place(spare, output_pin(spare)), place(*load)) for load in loads)
+        load_pf = model["capacitance"] * wire + sum(caps[(components[i]["master"], p)] for i, p in loads)
+        return model["scale"] * model_lib.transition(tables, components[spare]["master"], NEW_INPUT_SLEW_NS, load_pf)
 
     def rows(gate, choice):
+        """Pin, net, joined pin, distance and slew estimate of every pin a gate joins."""
         spare = choice[gate["name"]]
         found = []
         for pin, net in gate.get("taps", []):
-            nearest, far = tap(spare, pin, net)
-            found.append((pin, net, f"{unescape(nearest[0])}/{nearest[1]}", far))
+            far = tap(spare, pin, net)
+            slew = model_lib.estimate(model, tables, figures[net], model["capacitance"] * far + pin_cap(spare, pin))
+            found.append((pin, net, "wire", far, slew))
         for pin, source in gate.get("links", []):
             if source not in choice:
                 continue
             other = choice[source]
+            loads = [(choice[g["name"]], p) for g in gates if g["name"] in choice
+                     for p, s in g.get("links", []) if s == source]
             found.append((pin, f"meco_{source}", f"{other}/{output_pin(other)}",
-                          distance(place(spare, pin), place(other, output_pin(other)))))
+                          distance(place(spare, pin), place(other, output_pin(other))), new_net_slew(other, loads)))
         for pin in gate.get("ties", []):
-            found.append((pin, f"{plan[spare]['module']}_lo", "tie", 0.0))
+            found.append((pin, f"{plan[spare]['module']}_lo", "tie", 0.0, 0.0))
         if gate["sink"]:
-            found.append((output_pin(spare), f"meco_{gate['name']}", f"{unescape(gate['sink'])}/D",
-                          distance(place(spare, output_pin(spare)), place(gate["sink"], "D"))))
+            found.append((output_pin(spare), f"meco_{gate['name']}", f"{unescape(gate['sink'][0])}/{gate['sink'][1]}",
+                          distance(place(spare, output_pin(spare)), place(*gate["sink"])),
+                          new_net_slew(spare, [gate["sink"]])))
         return found
-
-    def row_limit(row, choice):
-        if row[1] in net_limits:
-            return net_limits[row[1]]
-        source = row[1][len("meco_"):]
-        spare = choice[source]
-        return driver_limit(components[spare]["master"], output_pin(spare))
 
     def cost(gate, choice):
         value = 0.0
         for row in rows(gate, choice):
-            if row[2] == "tie":
-                continue
-            value += row[3] + 1000.0 * max(0.0, slew(row[3], row_limit(row, choice)) - SLEW_LIMIT_NS)
+            value += row[3] + (1.0e6 if row[4] > bound else 0.0)
         return value
 
     def total(choice):
         return sum(cost(gate, choice) for gate in gates if gate["name"] in choice)
 
-    # PLACEMENT BY DISTANCE
-    # Spares farther than 400 um from every tapped pin are not tried. Each
+    # PLACEMENT
+    # Spares farther than 400 um from every tapped net are not tried. Each
     # gate, in list order, takes the free spare of its type that joins it
     # most cheaply; moves to free spares and swaps between gates of one type
-    # are then kept while they lower the weighted sum. This runs once for
-    # every order of the groups, and the lowest sum is taken.
+    # are then kept while they lower the sum. An estimate over the bound
+    # costs more than any wire. This runs once for every order of the
+    # groups, and the lowest sum is taken.
     tapped = [place(*p) for gate in gates for _, net in gate.get("taps", []) for p in nets[net]]
     for kind in free:
         free[kind] = sorted(name for name in free[kind]
@@ -365,55 +306,51 @@ def main():
         results.append(improve(choice))
     best, choice = min(results, key=lambda result: (result[0], sorted(result[1].items())))
 
-    # EDITS AND DISTANCES
+    # EDITS AND ESTIMATES
     edits, report, faults = [], [], []
     for gate in gates:
         spare = choice[gate["name"]]
         net = f"meco_{gate['name']}"
         for pin, source in gate["inputs"].items():
-            if source.startswith("D:"):
-                edits.append(f"connect {spare} {pin} {register_d(source)[1]}")
-            elif source.startswith("net:"):
+            if source.startswith("net:"):
                 edits.append(f"connect {spare} {pin} {source[4:]}")
             elif source != "tie":
                 edits.append(f"connect {spare} {pin} meco_{source}")
         edits.append(f"connect {spare} {output_pin(spare)} {net}")
         if gate["sink"]:
-            edits.append(f"connect {gate['sink']} D {net}")
-        found = [row + ((slew(row[3], row_limit(row, choice)) if row[2] != "tie" else 0.0),)
-                 for row in rows(gate, choice)]
+            edits.append(f"connect {gate['sink'][0]} {gate['sink'][1]} {net}")
+        found = rows(gate, choice)
         report.append((gate, spare, plan[spare]["module"], components[spare]["xy"], found))
         for row in found:
-            if row[3] > args.bound:
-                faults.append(f"{gate['name']} pin {row[0]}: {row[3]:.1f} um to {row[2]}")
-    placed = {gate["name"]: {"instance": choice[gate["name"]]} for gate in gates}
+            if row[4] > bound:
+                faults.append(f"{gate['name']} pin {row[0]} on {row[1]}: {row[4]:.3f} ns at {row[3]:.1f} um")
 
     with open(args.edits, "w") as handle:
-        handle.write("# Connection edits written by eco/map_spares.py from eco/meco/fix.gates\n")
+        handle.write("# Connection edits written by eco/map_spares.py from the gate list\n")
         handle.write("\n".join(edits) + "\n")
     with open(args.used, "w") as handle:
-        handle.write("\n".join(placed[g["name"]]["instance"] for g in gates) + "\n")
+        handle.write("\n".join(choice[g["name"]] for g in gates) + "\n")
     with open(args.report, "w") as handle:
-        handle.write("# Spare map written by eco/map_spares.py; distances are Manhattan, pin centre to pin centre, in um\n")
-        handle.write("gate,type,instance,module,x_um,y_um,pin,net,joined_pin,distance_um,slew_estimate_ns\n")
-        for gate, spare, module, (x, y), rows in report:
-            for pin, net, other, far, estimate in rows:
+        handle.write("# Spare map written by eco/map_spares.py: distances are Manhattan in um, to a tapped net's wiring\n"
+                     "# or pin centre to pin centre, and slews are the reach model's estimates at the slow corner\n")
+        handle.write("gate,type,instance,module,x_um,y_um,pin,net,joined,distance_um,slew_estimate_ns\n")
+        for gate, spare, module, (x, y), found in report:
+            for pin, net, other, far, slew in found:
                 handle.write(f"{gate['name']},{gate['type']},{spare},{module},{x:.3f},{y:.3f},{pin},{net},{other},"
-                             f"{far:.1f},{estimate:.2f}\n")
+                             f"{far:.1f},{slew:.3f}\n")
 
-    largest = max(row[3] for *_, rows in report for row in rows)
-    over = sorted({row[1] for *_, rows in report for row in rows if row[4] > SLEW_LIMIT_NS})
+    largest = max(row[3] for *_, found in report for row in found)
+    worst = max(row[4] for *_, found in report for row in found)
     modules = sorted({module for _, _, module, _, _ in report})
-    print(f"summed distance {sum(row[3] for *_, found in report for row in found):.1f} um, cost {best:.1f}")
-    print(f"gates {len(gates)}, modules {len(modules)} ({' '.join(modules)}), largest distance {largest:.1f} um")
-    for gate, spare, module, (x, y), rows in report:
+    print(f"summed distance {sum(row[3] for *_, found in report for row in found):.1f} um")
+    print(f"gates {len(gates)}, modules {len(modules)} ({' '.join(modules)}), largest distance {largest:.1f} um, "
+          f"worst slew estimate {worst:.3f} ns (bound {bound:.3f})")
+    for gate, spare, module, (x, y), found in report:
         print(f"{gate['name']:10} {gate['type']:6} {spare:18} ({x:8.2f} {y:8.2f})  "
-              + "  ".join(f"{pin}:{far:.0f}" + (f"/{estimate:.2f}" if estimate > SLEW_LIMIT_NS else "")
-                          for pin, _, _, far, estimate in rows))
-    print(f"nets whose slew estimate is over {SLEW_LIMIT_NS} ns: {len(over)} {' '.join(over)}")
+              + "  ".join(f"{pin}:{far:.0f}/{slew:.2f}" for pin, _, other, far, slew in found if other != "tie"))
     if faults:
         for fault in faults:
-            print(f"FAIL: beyond {args.bound:.0f} um: {fault}")
+            print(f"FAIL: slew estimate over {bound:.3f} ns: {fault}")
         sys.exit(1)
 
 

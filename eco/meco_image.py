@@ -4,11 +4,13 @@ import pya
 
 # INPUTS
 # Passed by klayout -rd: lefs (space-separated), def, nets (the changed
-# nets, one a line), used (the used spares), window (x1 y1 x2 y2 in um) and
-# out.
+# nets, one a line), used (the used spares), edits (the spare map's edits,
+# whose other instances are the port buffers that move), window (x1 y1 x2
+# y2 in um) and out.
 CELL_COLOR = 0xc8c8c8
 REGISTER_COLOR = 0x4363d8
 USED_COLOR = 0xe6194b
+PORT_COLOR = 0x00b8c8
 SPARE_COLOR = 0x000000
 WIRE_COLORS = {"met1": 0x3cb44b, "met2": 0xf58231, "met3": 0x911eb4, "met4": 0x808000}
 WIRE_WIDTH_UM = 0.8  # drawn width, wider than the wires so that they show at this scale
@@ -24,6 +26,9 @@ for path in lefs.split():
             sizes[master] = (float(words[1]), float(words[3]))
 changed = {line.strip() for line in open(nets) if line.strip()}
 used_spares = {line.strip() for line in open(used) if line.strip()}
+port_buffers = {line.split()[1] for line in open(edits) if line.startswith("connect ")} - used_spares
+if not port_buffers:
+    raise SystemExit(f"no port buffer among the edits of {edits}")
 x1, y1, x2, y2 = (float(value) for value in window.split())
 
 layout = pya.Layout()
@@ -31,7 +36,7 @@ layout.dbu = 0.001
 top = layout.create_cell("patch")
 layers = {
     "cell": layout.layer(1, 0), "register": layout.layer(2, 0), "used": layout.layer(3, 0),
-    "spare": layout.layer(4, 0), "frame": layout.layer(5, 0),
+    "spare": layout.layer(4, 0), "frame": layout.layer(5, 0), "port": layout.layer(6, 0),
 }
 for index, name in enumerate(WIRE_COLORS):
     layers[name] = layout.layer(10 + index, 0)
@@ -72,6 +77,8 @@ for line in open(globals()["def"]):
             continue
         if name in used_spares:
             target = "used"
+        elif name in port_buffers:
+            target = "port"
         elif name.startswith("spare_"):
             target = "spare"
         elif name.startswith("u_demapper.llr_"):
@@ -104,7 +111,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 colors = {layout.get_info(layers["cell"]).layer: CELL_COLOR, layout.get_info(layers["register"]).layer: REGISTER_COLOR,
           layout.get_info(layers["used"]).layer: USED_COLOR, layout.get_info(layers["spare"]).layer: SPARE_COLOR,
-          layout.get_info(layers["frame"]).layer: 0x000000}
+          layout.get_info(layers["frame"]).layer: 0x000000, layout.get_info(layers["port"]).layer: PORT_COLOR}
 for name, color in WIRE_COLORS.items():
     colors[layout.get_info(layers[name]).layer] = color
 iterator = view.begin_layers()
