@@ -1,6 +1,6 @@
 --- a/tb/rdfe_tb.sv
 +++ b/tb/rdfe_tb.sv
-@@ -164,6 +164,7 @@
+@@ -164,18 +164,20 @@
    // RESULT
    int error_count = 0;
    int value_error_count = 0;               // LLR words, printed apart from the rest
@@ -8,7 +8,10 @@
    int pulse_error_count = 0;
    int tx_error_count = 0;
    int check_count = 0;
-@@ -173,9 +174,9 @@
++  int reset_edge_checks = 0;               // first edges after the core and AXI resets
+   bit finished = 1'b0;
+   string test_name = "";
+   bit case_mode = 1'b0;
  
    function automatic void fail(string message);
      error_count++;
@@ -20,7 +23,7 @@
        $display("further mismatches are counted but not printed");
    endfunction
  
-@@ -188,6 +189,15 @@
+@@ -188,6 +190,15 @@
        $display("further LLR word mismatches are counted but not printed");
    endfunction
  
@@ -36,18 +39,21 @@
    function automatic void check(bit condition, string what);
      check_count++;
      if (condition)
-@@ -199,8 +209,8 @@
+@@ -199,8 +210,11 @@
    task automatic finish_run();
      if (!finished) begin
        finished = 1'b1;
 -      $display("%s: %0d checks, %0d mismatches (%0d of them LLR words), %0d core edges", test_name,
 -               check_count, error_count, value_error_count, next_edge());
++      if (reset_edge_checks != 2)
++        fail($sformatf("%0d first edges after the resets checked, 2 expected (one for each reset)",
++                       reset_edge_checks));
 +      $display("%s: %0d checks, %0d mismatches (%0d of them LLR words, %0d LLR fields), %0d core edges",
 +               test_name, check_count, error_count, value_error_count, field_error_count, next_edge());
        if (error_count == 0)
          $display("BENCH PASS");
        else
-@@ -220,6 +230,81 @@
+@@ -220,6 +234,81 @@
    bit axi_in_force_before = 1'b0;
    bit axi_outputs_zero = 1'b0;             // for outputs seen until the next AXI edge
  
@@ -129,7 +135,7 @@
    // EXPECTED LLR PULSES
    // A pulse marked lazy takes its word when it is compared, from the modulation that its
    // demapper step uses, because a CTRL write may land after the pulse was predicted.
-@@ -307,6 +392,7 @@
+@@ -307,6 +396,7 @@
        if (seen_edge - last_pulse_edge < 8)
          pulse_fail($sformatf("llr_valid pulses %0d edges apart", seen_edge - last_pulse_edge));
        last_pulse_edge = seen_edge;
@@ -137,7 +143,7 @@
  
        if (expected_pulses.size() == 0 || expected_pulses[0].edge_at > seen_edge) begin
          pulse_fail($sformatf("unexpected llr_valid pulse, llr_data %06h", llr_data));
-@@ -695,7 +781,7 @@
+@@ -695,7 +785,7 @@
    longint case_end_edge = -1;
  
    task automatic load_case();
@@ -146,7 +152,7 @@
      int llr_total = 0;
  
      for (int i = 0; i < EVENT_DEPTH; i++)
-@@ -727,6 +813,24 @@
+@@ -727,6 +817,24 @@
  
      for (int i = 0; i < llr_total; i++)
        expect_pulse(longint'(llr_memory[i][55:24]), llr_memory[i][23:0]);
@@ -171,7 +177,7 @@
      $display("case %s: %0d events, %0d expected pulses, end at edge %0d", test_name, event_total, llr_total,
               case_end_edge);
    endtask
-@@ -838,6 +942,7 @@
+@@ -838,6 +946,7 @@
                   decimal(real'(pulse_edges[last] - pulse_edges[first]) / real'(last - first)));
      end
      $display("%0d pulses compared", compared_count);
@@ -179,7 +185,7 @@
      finish_run();
    endtask
  
-@@ -1421,14 +1526,23 @@
+@@ -1421,14 +1530,23 @@
    // ASSERTIONS
    // The flags are set before the edge that completes a reset, so the
    // assertions start one edge later, when the outputs show the reset.
@@ -207,3 +213,29 @@
  
    bit axi_checks_on;
    assign axi_checks_on = axi_asserts_on && axi_aresetn === 1'b1 && !axi_in_force;
+@@ -1465,4 +1583,25 @@
+                                    $past(llr_valid, 7)))
+     else fail("llr_valid pulses closer than eight edges");
+ 
++  // FIRST EDGE AFTER EACH RESET
++  // In Verilator a disable condition reads its flag before the edge's updates, so there the
++  // assertions above start one edge later still and skip the first edge at which the outputs show
++  // the reset. The outputs seen at that edge are read at the falling edge before it, as the bench
++  // reads every output, and must be 0.
++  always @(negedge clk) begin
++    if (core_asserts_armed && !core_asserts_on) begin
++      reset_edge_checks++;
++      check(llr_valid === 1'b0 && llr_data === 24'h000000,
++            $sformatf("llr_valid and llr_data at 0 at edge %0d, the first after the core reset (llr_valid %b, llr_data %06h)",
++                      next_edge(), llr_valid, llr_data));
++    end
++
++    if (axi_asserts_armed && !axi_asserts_on && next_edge() % 2 == 0) begin
++      reset_edge_checks++;
++      check({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq} === 6'b0,
++            $sformatf("AXI ready, valid and irq at 0 at edge %0d, the first after the AXI reset (aw %b w %b ar %b b %b r %b irq %b)",
++                      next_edge(), s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq));
++    end
++  end
++
+ endmodule
