@@ -225,11 +225,20 @@ $(MECO_LAYOUT)/llr_ports_after_%.csv: $(MECO_LAYOUT)/final_max.spef eco/llr_port
 $(MECO_LAYOUT)/llr_ports.txt: $(foreach side,before after,$(foreach corner,slow fast,$(MECO_LAYOUT)/llr_ports_$(side)_$(corner).csv))
 	python3 eco/llr_ports.py $(MECO_LAYOUT) > $@
 
+# MEASURED REACH
+# The slow-corner figures of every tapped and new net on the third
+# revision, beside the map's estimates.
+$(MECO_LAYOUT)/reach_measured.csv: $(MECO_LAYOUT)/final_max.spef eco/reach_nets.tcl $(ECO_COMMON)
+	awk '$$1 == "connect" && $$4 !~ /_lo$$/ { print $$4 }' $(MECO_LAYOUT)/edits.txt | sort -u > $(MECO_LAYOUT)/reach_measured.txt
+	$(call REACH_FIGURES,$(MECO_LAYOUT),final,$(MECO_LAYOUT)/reach_measured.txt,$@)
+
 .PHONY: meco-reports
-meco-reports: $(foreach corner,slow fast,$(MECO_LAYOUT)/final_$(corner).txt $(MECO_LAYOUT)/final_patch_$(corner).txt) $(MECO_LAYOUT)/llr_ports.txt
+meco-reports: $(foreach corner,slow fast,$(MECO_LAYOUT)/final_$(corner).txt $(MECO_LAYOUT)/final_patch_$(corner).txt) $(MECO_LAYOUT)/llr_ports.txt \
+  $(MECO_LAYOUT)/reach_measured.csv
 	@for corner in slow fast; do echo "== $$corner"; cat $(MECO_LAYOUT)/final_$$corner.txt | grep -E 'wns|failing'; \
 	  grep -E '^(block|patch)_worst' $(MECO_LAYOUT)/final_patch_$$corner.txt; done
 	@cat $(MECO_LAYOUT)/llr_ports.txt
+	@sort -t, -k6 -g -r $(MECO_LAYOUT)/reach_measured.csv | head -3
 
 # PICTURES
 # The whole block with the modules of the used spares ringed in red, and the

@@ -34,12 +34,12 @@ x1, y1, x2, y2 = (float(value) for value in window.split())
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("patch")
-layers = {
-    "cell": layout.layer(1, 0), "register": layout.layer(2, 0), "used": layout.layer(3, 0),
-    "spare": layout.layer(4, 0), "frame": layout.layer(5, 0), "port": layout.layer(6, 0),
-}
+layers = {"cell": layout.layer(1, 0), "spare": layout.layer(4, 0), "frame": layout.layer(5, 0)}
 for index, name in enumerate(WIRE_COLORS):
     layers[name] = layout.layer(10 + index, 0)
+
+# Registers, port buffers and used spares are drawn over the wires
+layers.update(register=layout.layer(20, 0), used=layout.layer(21, 0), port=layout.layer(22, 0))
 frame = pya.Box(int(x1 * 1000), int(y1 * 1000), int(x2 * 1000), int(y2 * 1000))
 top.shapes(layers["frame"]).insert(frame)
 
