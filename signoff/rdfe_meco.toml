@@ -75,7 +75,9 @@ committed = "signoff/rdfe_power.toml"
 built = "build/pnr/rdfe_power.toml"
 
 # FAULTS
+# The frozen top goes back with the frozen demapper, whose output keeps its
+# first name.
 [[fault]]
 name = "frozen_demapper"
-build = "cp rtl/rdfe_demapper.sv build/meco/src/rtl/rdfe_demapper.sv"
+build = "cp rtl/rdfe_demapper.sv rtl/rdfe.sv build/meco/src/rtl/"
 fails = "bench"
