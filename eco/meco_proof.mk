@@ -1,54 +1,71 @@
 # PROOF OF THE SYMMETRIC CLIPPING
-# The patched RTL is proved equal to the frozen RTL with every LLR field of
-# 6'b100000 sent as 6'b100001. The demapper is proved on its own from its
-# reset, because its LLR registers hold the mapped value and pair with no
-# register of the frozen demapper. The rest of the block is proved register
-# by register with llr_data left out of both designs.
+# The netlist of the patched block is proved equal to the frozen RTL with
+# every LLR field of 6'b100000 sent as 6'b100001. The golden keeps the frozen
+# demapper and takes llr_data through the map at the top, so that every
+# register of the netlist pairs by name with one of the golden.
 MECO_PROOF_DIR := $(MECO_DIR)/proof
 MECO_PROOF_THREADS := 4
-MECO_REFERENCE := rtl/rdfe_demapper.sv eco/meco/proof/rdfe_llr_map.sv eco/meco/proof/rdfe_demapper_reference.sv
-MECO_FAULTS := meco_keeps_minus32 meco_clip_in_high_bits
+MECO_GOLDEN := $(MECO_PROOF_DIR)/golden
+MECO_GOLDEN_RTL := $(filter-out rtl/rdfe.sv,$(RTL)) eco/meco/proof/rdfe_llr_map.sv $(MECO_GOLDEN)/rtl/rdfe.sv
+MECO_FAULTS := meco_field_unclipped meco_clip_in_high_bits meco_clip_twice
+MECO_FAULT_DIR := $(MECO_PROOF_DIR)/faults
 
 include tools/meco_eq.mk
 
 .PHONY: meco-proof meco-proof-test
 
-# Demapper netlist from $(2), proved against the mapped frozen demapper in $(1)
-define meco_clip_proof
-	rm -rf $(1) && mkdir -p $(1)/in
-	$(call meco_demapper_netlist,$(1),$(2))
-	$(call meco_demapper_reference,$(1),rdfe_demapper_reference,$(MECO_REFERENCE))
-	$(call meco_eq_job,$(1),tools/meco_clip_eq.yaml.in,$(3))
+# GOLDEN
+$(MECO_GOLDEN)/in/ref.v: $(RTL) rtl/files.f eco/meco/proof/rdfe_llr_map.sv eco/meco/proof/rdfe_reference.patch $(SRAM_LIB)
+	rm -rf $(MECO_GOLDEN) && mkdir -p $(MECO_GOLDEN)/rtl
+	cp rtl/rdfe.sv $(MECO_GOLDEN)/rtl/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(MECO_GOLDEN) < eco/meco/proof/rdfe_reference.patch > $(MECO_GOLDEN)/patch.out \
+	  || { cat $(MECO_GOLDEN)/patch.out; exit 1; }
+	$(call meco_block_reference,$(MECO_GOLDEN),$(MECO_GOLDEN_RTL))
+
+# Netlist of the file list $(2) in $(1), proved against the golden by the job
+# $(3), which must end with exit status $(4)
+define meco_block_proof
+	rm -rf $(1) && mkdir -p $(1)
+	$(call meco_block_netlist,$(1),$(2))
+	$(call meco_eq_job,$(1),$(MECO_GOLDEN),$(3),$(4))
 endef
 
-meco-proof: $(MECO_SRC)/patched $(SRAM_LIB)
-	diff -rq -x rdfe_demapper.sv rtl $(MECO_SRC)/rtl
+# PROOF
+# The patched rdfe.sv may differ from the frozen one only in the renamed port
+# of the demapper.
+meco-proof: $(MECO_SRC)/patched $(MECO_GOLDEN)/in/ref.v
+	diff -rq -x rdfe_demapper.sv -x rdfe.sv rtl $(MECO_SRC)/rtl
+	diff rtl/rdfe.sv $(MECO_SRC)/rtl/rdfe.sv | grep '^[<>]' > $(MECO_PROOF_DIR)/top.diff || true
+	printf '%s\n' '<     .llr_data      (llr_data),' '>     .llr_out       (llr_data),' | cmp -s - $(MECO_PROOF_DIR)/top.diff \
+	  || { cat $(MECO_PROOF_DIR)/top.diff; exit 1; }
 
-	$(call meco_clip_proof,$(MECO_PROOF_DIR)/clip,$(MECO_SRC)/rtl/rdfe_demapper.sv,0)
+	$(call meco_block_proof,$(MECO_PROOF_DIR)/block,$(MECO_SRC)/files.f,$(MECO_PAIRED_JOB),0)
 
-	rm -rf $(MECO_PROOF_DIR)/unit && mkdir -p $(MECO_PROOF_DIR)/unit/in
-	cp $(MECO_PROOF_DIR)/clip/in/net.v $(MECO_PROOF_DIR)/unit/in/net.v
-	$(call meco_demapper_reference,$(MECO_PROOF_DIR)/unit,rdfe_demapper,$(MECO_SRC)/rtl/rdfe_demapper.sv)
-	$(call meco_eq_job,$(MECO_PROOF_DIR)/unit,tools/meco_unit_eq.yaml.in,0)
+	rm -rf $(MECO_PROOF_DIR)/reset && mkdir -p $(MECO_PROOF_DIR)/reset
+	cp -r $(MECO_PROOF_DIR)/block/in $(MECO_PROOF_DIR)/reset/
+	$(call meco_eq_job,$(MECO_PROOF_DIR)/reset,$(MECO_GOLDEN),$(MECO_RESET_JOB),0)
+	@echo "the patched block equals the frozen RTL with 6'b100000 sent as 6'b100001, register by register and from both resets"
 
-	rm -rf $(MECO_PROOF_DIR)/rest
-	$(call meco_block_netlist,$(MECO_PROOF_DIR)/rest,$(MECO_SRC)/files.f)
-	python3 tools/drop_output.py llr_data $(MECO_PROOF_DIR)/rest/synth/rdfe.v $(MECO_PROOF_DIR)/rest/in/net.v
-	$(call meco_block_reference,$(MECO_PROOF_DIR)/rest,rdfe,$(RTL),llr_data)
-	$(call meco_eq_job,$(MECO_PROOF_DIR)/rest,tools/meco_rest_eq.yaml.in,0)
-	@echo "the patched RTL equals the frozen RTL with 6'b100000 sent as 6'b100001"
-
-# Each wrong clipping applies to the patched copy and must give a difference
-# on llr_data. A crash or an exhausted budget ends with another status.
-meco-proof-test: $(MECO_SRC)/patched $(SRAM_LIB)
+# WRONG CLIPPINGS
+# Each patch applies to a copy of the patched RTL. The two that change
+# llr_data must give a difference on the expected bit from both resets. The
+# one that changes only the LLR register must fail the paired job at the next
+# state of bit 0 of each field. A crash or an exhausted budget ends otherwise.
+meco-proof-test: $(MECO_SRC)/patched $(MECO_GOLDEN)/in/ref.v
 	for fault in $(MECO_FAULTS); do \
-	  rm -rf $(MECO_PROOF_DIR)/faults/$$fault && mkdir -p $(MECO_PROOF_DIR)/faults/$$fault && \
-	  cp -r $(MECO_SRC)/rtl $(MECO_PROOF_DIR)/faults/$$fault/rtl && \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(MECO_PROOF_DIR)/faults/$$fault < tests/faults/$$fault.patch && \
-	  ! diff -q $(MECO_SRC)/rtl/rdfe_demapper.sv $(MECO_PROOF_DIR)/faults/$$fault/rtl/rdfe_demapper.sv > /dev/null || exit 1; \
+	  rm -rf $(MECO_FAULT_DIR)/$$fault && mkdir -p $(MECO_FAULT_DIR)/$$fault && \
+	  cp -r $(MECO_SRC)/rtl $(MECO_FAULT_DIR)/$$fault/rtl && \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(MECO_FAULT_DIR)/$$fault < tests/faults/$$fault.patch && \
+	  ! diff -q $(MECO_SRC)/rtl/rdfe_demapper.sv $(MECO_FAULT_DIR)/$$fault/rtl/rdfe_demapper.sv > /dev/null && \
+	  sed 's|^rtl/|$(MECO_FAULT_DIR)/'$$fault'/rtl/|' rtl/files.f > $(MECO_FAULT_DIR)/$$fault/files.f || exit 1; \
 	done
-	$(call meco_clip_proof,$(MECO_PROOF_DIR)/faults/meco_keeps_minus32/clip,$(MECO_PROOF_DIR)/faults/meco_keeps_minus32/rtl/rdfe_demapper.sv,1)
-	$(call meco_llr_difference,$(MECO_PROOF_DIR)/faults/meco_keeps_minus32/clip)
-	$(call meco_clip_proof,$(MECO_PROOF_DIR)/faults/meco_clip_in_high_bits/clip,$(MECO_PROOF_DIR)/faults/meco_clip_in_high_bits/rtl/rdfe_demapper.sv,1)
-	$(call meco_llr_difference,$(MECO_PROOF_DIR)/faults/meco_clip_in_high_bits/clip)
-	@echo "the clipping proof rejects both wrong clippings"
+
+	$(call meco_block_proof,$(MECO_FAULT_DIR)/meco_field_unclipped/block,$(MECO_FAULT_DIR)/meco_field_unclipped/files.f,$(MECO_RESET_JOB),1)
+	$(call meco_output_difference,$(MECO_FAULT_DIR)/meco_field_unclipped/block,llr_data\[6\])
+
+	$(call meco_block_proof,$(MECO_FAULT_DIR)/meco_clip_in_high_bits/block,$(MECO_FAULT_DIR)/meco_clip_in_high_bits/files.f,$(MECO_RESET_JOB),1)
+	$(call meco_output_difference,$(MECO_FAULT_DIR)/meco_clip_in_high_bits/block,llr_data\[12\])
+
+	$(call meco_block_proof,$(MECO_FAULT_DIR)/meco_clip_twice/block,$(MECO_FAULT_DIR)/meco_clip_twice/files.f,$(MECO_PAIRED_JOB),2)
+	$(call meco_register_difference,$(MECO_FAULT_DIR)/meco_clip_twice/block,$(foreach bit,0 6 12 18,u_demapper.llr_data[$(bit)]))
+	@echo "the clipping proof rejects the three wrong clippings"
