@@ -33,11 +33,11 @@ rdfe_meco,core_area_um2,4.22148e+06
 rdfe_meco,die_area_um2,4.31469e+06
 rdfe_meco,excepted_endpoints,5258
 rdfe_meco,exceptions,8
-rdfe_meco,hold_slack_ns,0.085692
+rdfe_meco,hold_slack_ns,0.085769
 rdfe_meco,max_delays_ns,76.057
 rdfe_meco,period_ns,12.019
-rdfe_meco,power_mw,125.418
-rdfe_meco,setup_slack_ns,0.02973
-rdfe_meco,synth_cells,44106
+rdfe_meco,power_mw,125.413
+rdfe_meco,setup_slack_ns,0.034416
+rdfe_meco,synth_cells,44403
 rdfe_meco,timed_endpoints,29054
-rdfe_meco,wire_length_um,2.68631e+06
+rdfe_meco,wire_length_um,2.68439e+06
