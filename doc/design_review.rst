@@ -165,7 +165,9 @@ Third revision
 
 The third revision makes one functional change in metal alone on the
 second revision's masks. Its plan was reviewed before the work, and the
-layout added one finding (N1). Runs are those of the run records.
+layout added one finding (N1). Release 1.2 was then reviewed with its runs
+(F8 to F10), and so was the plan of release 1.3, which moved the clip after
+the LLR registers (P1 to P4). Runs are those of the run records.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +188,7 @@ layout added one finding (N1). Runs are those of the run records.
        *Demapper*); the first and second are unchanged.
      - The third revision's ``qpsk_drift`` and ``qam16_drift`` (directed
        fields below -32, at -32, at -31, above +31); ``make meco-proof``;
-       sign-off equivalence in run 042.
+       sign-off equivalence in run 048.
    * - M1
      - The detailed router on a routed database rewires neighbouring nets
        and clock trunks, and antenna repair adds diodes, so a stock ECO
@@ -195,8 +197,8 @@ layout added one finding (N1). Runs are those of the run records.
      - The held-net stage: every unchanged net is special in a scratch
        session, the changed nets are routed alone and spliced into the
        DEF, and antennas are checked, never repaired.
-     - ``make meco-check-wires`` (54 listed nets changed, no other net and
-       none of the 861 clock nets); frozen check in run 042 (0 cells
+     - ``make meco-check-wires`` (52 listed nets changed, no other net and
+       none of the 861 clock nets); frozen check in run 048 (0 cells
        added, removed, moved or resized).
    * - M2
      - A shape-by-shape GDS comparison reports li1 changed by via
@@ -205,7 +207,7 @@ layout added one finding (N1). Runs are those of the run records.
      - serious
      - Merged-region XOR per layer and datatype; power on met1 to met4 is
        judged by net in the grid comparison.
-     - ``make check-masks`` (4 routing masks changed, run 042);
+     - ``make check-masks`` (8 routing masks changed, run 047);
        ``make check-masks-test`` (a moved poly shape fails, an li1 shape
        split in two passes).
    * - M3
@@ -214,10 +216,11 @@ layout added one finding (N1). Runs are those of the run records.
        at ``100000`` or lets a clip term reach bits 23:12 in QPSK.
      - serious
      - The patched RTL is proved equal to the frozen RTL with every field of
-       ``100000`` mapped to ``100001``, all 24 bits compared, from both
+       ``100000`` mapped to ``100001``, all 24 bits compared, in one job
+       over the whole block with its registers paired, and again from both
        resets.
-     - ``make meco-proof``; ``make meco-proof-test`` (both wrong patches
-       give a counterexample).
+     - ``make meco-proof``; ``make meco-proof-test`` (each wrong patch
+       gives a counterexample).
    * - M4
      - A revision option in the frozen model or generator changes files
        that the first and second revisions use.
@@ -242,9 +245,73 @@ layout added one finding (N1). Runs are those of the run records.
        a22o_1) sized for a few microns, and the nearest spare module is 40
        to 180 um away, so every tap passes the constraints' 0.5 ns slew.
      - serious
-     - Open. Metal alone cannot shorten the taps; the map weighs each tap
-       by its driver's strength and the patch keeps its own nets within the
-       limit. A later spare plan needs modules beside pipeline-end
-       registers, or sized drivers on their data nets.
-     - Run 042: 15 register data nets over the limit at ss_100C_1v60
-       (worst 0.98 ns), listed in ``signoff/pending``.
+     - Closed in release 1.3: the clip reads the register outputs' copies
+       that the flow buffered toward the port buffers, and drives bit 0's
+       port buffer (ECO notes, section Metal-only changes).
+     - Run 048: electrical passes at every corner in both modes, worst
+       tapped net 0.40 ns at ss; ``signoff/pending`` is empty.
+   * - F8
+     - Every layout of run 041 taps the same 24 register data nets, whose
+       drivers allow 30 to 100 um under the limit while every spare module
+       lies 40 to 180 um away, so the D-side form fails whatever the map
+       does.
+     - serious
+     - The form changes: the clip acts after the registers. Each tap's
+       slew is estimated before any layout, with a model fitted on run
+       042, and the map takes the estimate as a hard bound.
+     - Run 047 (reach table of 58 copies and 84 modules, one layout);
+       ``make meco-reports`` (measured slew of every tapped and new net).
+   * - F9
+     - The clipping proof is split in three jobs and checks the demapper
+       from its reset alone, while the plan asked for the whole block from
+       both resets.
+     - serious
+     - With the registers unchanged, the proof is one job over the whole
+       block, register by register, which holds from every state, and a
+       second whole-block job starts from both resets
+       (``eco/meco/proof/README.rst``).
+     - ``make meco-proof`` (paired job 1282 s, reset job 43 s).
+   * - F10
+     - The patched bench starts its post-reset output assertions one edge
+       later than the frozen bench, and in Verilator that skips the first
+       edge at which the outputs show each reset.
+     - minor
+     - A plain comparison at the falling edge before that edge, in both
+       simulators: ``llr_valid`` and ``llr_data`` at 0 at core edge 2, the
+       AXI ready and valid outputs and ``irq`` at 0 at AXI edge 4. A run
+       that makes neither comparison fails.
+     - The third revision's bench (12 runs, both simulators); a forced
+       ``llr_data`` or ``irq`` at that edge fails ``workload``.
+   * - P1
+     - If the whole bit-0 net moves to the clip, the next flop's scan input
+       moves too, and in shift mode that flop loads the clipped value.
+     - serious
+     - Only the port buffer's input pin moves; every other load of the
+       bit-0 net stays.
+     - ``make meco-checks``: scan shift on the patched netlist and the
+       chain trace equal to the second revision's flop for flop.
+   * - P2
+     - The registers are sdfrtp_1, which reach 0.5 ns at about 37 fF at
+       ss, so taps from them to distant modules fail again.
+     - serious
+     - The reach table covers every copy of each output, the registers'
+       own nets among them; a tap is laid out only where its estimate
+       passes.
+     - Run 047 (reach table: the registers' own nets fail from modules 79
+       and 80); run 048 (electrical).
+   * - P3
+     - The wrong-clipping patches edit the D-side clip, so they no longer
+       apply and ``make signoff`` stops.
+     - minor
+     - Three patches written against the restated demapper: one field left
+       unclipped, a clip term in bits 23:12 in QPSK, and a clip both before
+       and after the register.
+     - ``make meco-proof-test`` (each one rejected).
+   * - P4
+     - The documents say that every output is registered.
+     - minor
+     - The specification (*Demapper*), the interface (*Ports*, *Samples and
+       LLRs*) and the integration notes (*Port budgets*) say that the four
+       bit-0 outputs are combinational after their registers in the third
+       revision, valid at ``clk`` edges, and timed with its views.
+     - Run 048 (setup to every LLR port with the 45% output delay).

@@ -139,11 +139,12 @@ which also shows that a copy with one met4 strap moved by a track fails).
 Metal-only changes
 ------------------
 
-The third revision (release 1.2) is the second revision's masks with one
-functional change made in metal: the demapper clips each LLR to -31..+31
-(specification, *Demapper*). No cell is added, moved, resized or removed.
-The change uses 25 of the 1,092 spare cells of release 1.1 and changes the
-mcon, met1, via and met2 masks alone.
+The third revision is the second revision's masks with one functional
+change made in metal: each LLR field of ``6'b100000`` leaves the block as
+``6'b100001`` (specification, *Demapper*). No cell is added, moved, resized
+or removed. Release 1.3 makes the clip after the LLR registers with 24 of
+the 1,092 spare cells of release 1.1. It replaces the form of release 1.2,
+which clipped before the registers and failed the slew limit (below).
 
 Sources
   The frozen RTL, model, case generator and testbench are not edited.
@@ -151,29 +152,50 @@ Sources
   and ``bench``), which ``make meco-src`` applies with no fuzz to copies in
   ``build/meco/src``. ``design_meco.json`` names those copies and the cases
   that the patched generator writes to ``build/meco/cases``. The RTL patch
-  is the clipping change alone.
+  keeps the LLR registers of the demapper (``llr_data``) with their frozen
+  next-state logic, renames the demapper's output to ``llr_out`` and sets
+  bit 0 of each field to ``Q0 | (Q5 & ~Q1 & ~Q2 & ~Q3 & ~Q4)``. Every
+  register of the layout therefore pairs with one of the patched RTL.
 
-Gate list
-  ``eco/meco/fix.gates`` is the gate-level difference, written from the RTL
-  difference: for each LLR field, bit 0 loads
-  ``D0 | (load & D5 & ~D1 & ~D2 & ~D3 & ~D4)``, where ``Dk`` are the nets
-  on the field's register D pins. Synthesis merged each register's hold
-  into its data logic, so the term is gated by the load enable and the hold
-  path stays exact from any state. Every field takes the same six gates
-  (OR2, NOR2, MUX2 as an AND with inverted select, NAND2, INV, O21AI). The
-  load term is read from an inv_2 copy of ``llr_valid``'s data through one
-  spare buffer, because that copy lies on met1 and met2 while the enable
-  itself is wired up to met4. The plain form (three NOR2, two NAND2 and an
-  OR2 a field) would need twelve NOR2 spares, the twelfth over 300 um away.
+Output-side form
+  Each field's clip reads its six register bits and drives the input pin of
+  bit 0's port buffer. Only that pin moves. The other loads of the bit-0
+  net, the next flop's scan input among them, stay where they are, so the
+  scan chains trace exactly as in the second revision. A field takes six
+  gates of six types and fits one spare module: OR2 and NOR2 on bits 1 to 4,
+  a MUX2 with one input tied low as an AND with inverted select, an A21OI
+  with bits 5 and 0, an INV and the module's BUF_4 for the run to the port
+  buffer (``eco/meco/fix.gates``).
+
+Reach
+  The flow buffered each register output toward its port buffer at the top
+  edge, so every bit has several copies: the register's own net, the nets
+  of the flow's buffers and inverter pairs, and the port buffer's input.
+  ``eco/reach.py`` lists the 58 copies of the 24 outputs from the second
+  revision's DEF and reads, through ``eco/reach_nets.tcl``, each copy's
+  driver, load and slew at ss_100C_1v60. It then estimates the slew of a
+  tap from each spare module. The tap adds the reach to the net's present
+  wiring times a wire capacitance per um, and the driver's Liberty
+  transition rises with it. The capacitance per um (0.206 fF) and a scale on
+  the transition (0.994) are fitted on the 25 nets that run 042 tapped,
+  whose estimates came within -0.078 and +0.115 ns of the measured slews.
+  A tap passes when its estimate is within 0.5 ns less the largest
+  under-estimate, 0.422 ns. The fit is kept in
+  ``eco/meco/reach_calibration.csv``, written by
+  ``make meco-reach-calibration`` from run 042's layout. The table is in
+  run record 047.
 
 Spare map
-  ``eco/map_spares.py`` places each gate on a free spare of its type and
-  reports, per gate, the spare, its module and place and the distance to
-  every pin it joins (``build/meco/layout/spare_map.csv``). It starts from
-  each order of the four fields, improves by moves and swaps, and keeps the
-  lowest cost: the summed distance plus a heavy weight on any tap whose
-  estimated slew passes 0.5 ns. The gates land in modules 67, 68, 72 and
-  73, at most 179 um from a pin they join.
+  ``eco/map_spares.py`` places each gate on a free spare of its type so
+  that the summed wire is least, with the reach estimate as a hard bound on
+  every tap and new net. It starts from each order of the four fields,
+  improves by moves and swaps, and fails on any estimate over the bound.
+  The gate list names the copy of each bit: the one with the lowest
+  estimate from the module that the map chose. Fields 1 and 2 read their
+  bit 0 from the port buffer's own input net, whose only load is the port
+  buffer, so that net keeps a load once the port buffer leaves it. The
+  fields land in modules 73 (field 0), 67 (field 1), 80 (field 2) and 79
+  (field 3); the worst estimate is 0.402 ns.
 
 Routing
   ``eco/metal.tcl`` works in a scratch session on the second revision's DEF
@@ -181,28 +203,31 @@ Routing
   connection edits, then turns every net that the edits do not touch into a
   special net with its own shapes as special wires, each rectangle and each
   via at its origin. The router then sees them as fixed metal and routes
-  the 54 changed nets alone (24 register data nets, the load copy, four tie
-  nets and 25 new nets), no higher than met2. The held shapes are dropped
-  before the scratch DEF is written, and ``eco/splice_def.py`` copies the
-  changed nets' statements into the second revision's DEF, which it
-  otherwise copies line for line after comparing every layout section.
-  ``eco/metal_final.tcl`` reads the patched DEF, sets dont_touch again on
-  every unused spare and tie net, checks placement, macros, the grid and
-  antennas (a violation stops the stage; repair would add diodes), and
-  writes the database and netlist. The GDS is merged from the patched DEF.
+  the 52 changed nets alone (24 tapped copies, 4 tie nets and 24 new nets)
+  on met1 to met4. The held shapes are dropped before the scratch DEF is
+  written, and ``eco/splice_def.py`` copies the changed nets' statements
+  into the second revision's DEF, which it otherwise copies line for line
+  after comparing every layout section. ``eco/metal_final.tcl`` reads the
+  patched DEF, sets dont_touch again on every unused spare and tie net,
+  checks placement, macros, the grid and antennas (a violation stops the
+  stage, since repair would add diodes), and writes the database and
+  netlist. The GDS is merged from the patched DEF.
 
-Tried first
-  The detailed router on a routed database rewires neighbours and clock
-  trunks whatever their wire type or dont_touch (section Rounds), and
-  antenna repair adds diodes, so neither stock ECO route was used. A first
-  layout (run 041) mapped the gates by distance alone, routed on met1 to
-  met4 and tapped the load enable itself: it changed eight masks and broke
-  the slew limit on 38 pins. Routing on met1 and met2 alone still changed
-  met3, met4, via2 and via3, because the load enable's old wiring there was
-  removed with it; reading the inv_2 copy cured that.
+Masks
+  ``scripts/check_masks.py`` XORs the merged region of every layer and
+  datatype of the two GDS files and fails on any change up to li1, on via4
+  and met5, and on any layer that only one file holds. Merged regions are
+  compared, because a shape-by-shape comparison reports li1 changed by via
+  enclosures that lie inside pins. Release 1.3 changes mcon (new pin vias),
+  met1, via and met2 (the new gates' pins and short wires), and via2, met3,
+  via3 and met4. The copies that the clip taps were wired to the port
+  buffers on met3 and met4, and a tapped net is routed again whole, so
+  their long runs move. The four runs from the clip to the port buffers
+  (120 to 410 um) use the same layers.
 
 Checking
-  ``make meco-checks`` runs scan shift, the four-state reset, the floorplan
+  ``make meco-checks`` runs scan shift, the four-state reset, the scan
+  trace compared flop for flop with the second revision's, the floorplan
   and scan check, the grid comparison below met5, the wiring comparison of
   every net (``scripts/compare_wires.py --changed``: no cell moved, only the
   listed nets differ, none of the 861 clock nets), the spare-cell check with
@@ -210,15 +235,12 @@ Checking
   every register within 300 um of a free spare of each type), the mask
   check and the equivalence of the patched netlist with the third
   revision's RTL. ``make meco-proof`` proves the patched RTL equal to the
-  frozen RTL with each ``6'b100000`` field mapped to ``6'b100001``.
-
-Mask check
-  ``scripts/check_masks.py`` XORs the merged region of every layer and
-  datatype of the two GDS files and fails on any change up to li1, on via4
-  and met5, and on any layer that only one file holds. Merged regions are
-  compared, because a shape-by-shape comparison reports li1 changed by via
-  enclosures that lie inside pins. The third revision changes mcon (new pin
-  vias), met1, via and met2 (the new wires), and nothing else.
+  frozen RTL with each ``6'b100000`` field mapped to ``6'b100001``, in one
+  job over the whole block with its registers paired (21 minutes) and in a
+  second from both resets, and ``make meco-proof-test`` shows that three
+  wrong clippings are rejected (``eco/meco/proof/README.rst``).
+  ``make meco-reports`` gives the slack of every LLR port before and after
+  the change and the measured slew of every tapped and new net.
 
 Sign-off of the third revision
   ``signoff/rdfe_meco.toml`` includes the locked limits, keeps the period
@@ -226,22 +248,16 @@ Sign-off of the third revision
   from the synthesis of the patched RTL (``make meco-synth``). Its [frozen]
   table starts from the second revision's final DEF and keeps base layers,
   clock tree, ports, pins, pin order and outline, with met5 as a frozen
-  layer; no entry of ``except`` is needed. Run 042 gives 31 checks passed,
-  equivalence with the patched RTL and the frozen check (0 cells added,
-  removed, moved or resized, 54 nets rerouted) among them, setup +0.030 ns
-  at ss and hold +0.086 ns at ff. It ends ``SIGNOFF OPEN``: the electrical
-  check fails on the slew of 15 register data nets (next item).
+  layer; no entry of ``except`` is needed. Run record 048 has the figures.
 
-Slew of the tapped nets
-  The data nets of the LLR registers are driven by small cells (o21ai_0,
-  o21ai_1, o221ai_1, a31oi_1, o2bb2ai_1, a221o_1, a22o_1) that the flow
-  sized for a net of a few microns, and the nearest spare module lies 40 to
-  180 um from them. Every tap therefore lengthens a weak net, and the
-  constraints' 0.5 ns slew limit allows an o21ai_0 about 30 um. In run 042,
-  15 of the 24 tapped nets are over the limit at ss_100C_1v60 (worst
-  0.98 ns), three pins at tt_025C_1v80 and none at the fast corner; every
-  net of the patch itself is within it, and setup through the patch has
-  +2.35 ns. Metal alone cannot shorten the taps, so the item is open in
-  ``signoff/pending``. A later spare plan would need modules beside the
-  registers at the end of a pipeline, or the flow would need to size the
-  drivers of such data nets for a tap.
+Why the clip before the registers failed
+  Release 1.2 tapped the 24 nets on the LLR registers' D pins. Their
+  drivers (o21ai_0 to a22o_1) were sized for a few microns and allow some
+  30 to 100 um of tap under the 0.5 ns limit, while every spare module lies
+  40 to 180 um away. The four maps of run 041 differ, but every one taps
+  the same weak nets, so the form failed whatever the map did (run 042: 44
+  pins over the limit, worst 0.98 ns). It also needed the load enable in
+  the term, and registers whose contents differ from the frozen ones, which
+  split the proof in three. After the registers, the copies that the flow
+  already buffered toward the top edge carry the value with buf_4 and
+  buf_6 drivers and run past modules 79 and 80.

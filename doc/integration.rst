@@ -6,12 +6,13 @@ with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. It comes in
 three revisions. The first runs ``core_clk`` at 80 MHz and was signed off in
 run 033 (release 1.1; run 008 in release 1.0). The second runs it at 83.2
 MHz and was made from the routed first revision by a timing ECO that only
-resizes cells (run 036; run 015 in 1.0). The third (release 1.2) is the
-second with one change made in metal through the spare cells: its LLRs are
-clipped to -31..+31, so the FEC decoder never receives ``6'b100000``
-(interface, *Samples and LLRs*). To the chip the three differ only in the
-clock period and in that LLR code, because pins, outline, power grid, clock
-tree and cells are the same in all of them. Ports and registers are
+resizes cells (run 036; run 015 in 1.0). The third (release 1.3, run 048)
+is the second with one change made in metal through the spare cells: its
+LLRs are clipped to -31..+31, so the FEC decoder never receives
+``6'b100000`` (interface, *Samples and LLRs*). To the chip the three differ
+in the clock period, in that LLR code and in the timing of four LLR bits
+(*Port budgets*), because pins, outline, power grid, clock tree and cells
+are the same in all of them. Ports and registers are
 described in the interface document (*Coimbra-RDFE interface*).
 
 Hand-off views
@@ -155,6 +156,17 @@ Ports                          Dir  Clock     Budget  First rev. (ns)  Second re
 ``axi_aresetn``                in   axi_clk   50%     12.500           12.019
 =============================  ===  ========  ======  ===============  ================
 
+In the third revision, bit 0 of each LLR field (``llr_data[0]``, ``[6]``,
+``[12]`` and ``[18]``) is combinational after its register, because the
+clip is made there in metal. These four outputs can change more than once in
+a cycle after a ``clk`` edge and are valid at the next edge, so the chip
+must time them with the third revision's views. They arrive at the port
+1.67 to 1.99 ns later than in the second revision at ss, which is up to 17%
+of the period. Against the 45% output delay they keep at least 2.45 ns of
+slack inside the block (``llr_data[6]``), where the second revision kept
+4.03 ns on its worst LLR port (run record 048, own timing). The other 21
+LLR outputs keep their registers and move by 0.32 ns or less.
+
 In scan shift all ports have 50% of 40 ns, which is 20.000 ns. The byte
 offsets ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` are not read inside
 the block, because the registers are 32-bit words.
@@ -241,8 +253,9 @@ block (floorplan and clocking notes, section Spare cells). To the chip:
 A change that uses spares is a change of the block. It goes through the
 block's own flow (ECO notes, section Metal-only changes), and the spare-cell
 map of each revision (``make spare-maps``) says where each spare stands.
-The third revision uses 25 of them (no flop) in modules 67, 68, 72 and 73;
-their map with places and distances is ``build/meco/layout/spare_map.csv``.
+The third revision uses 24 of them (no flop) in modules 67, 73, 79 and 80;
+their map with places, distances and slew estimates is
+``build/meco/layout/spare_map.csv``.
 
 Limits of the timing figures
 ----------------------------
@@ -251,7 +264,7 @@ The SRAM has a typical-only timing view (TT, 1.8 V, 25 C). It is used at all
 corners with a derate of 10% on its delays, in the block's sign-off and in
 the timing models alike, so any timing figure on a path through an SRAM is
 an estimate. The SRAMs are black boxes to the block's DRC and LVS, and metal
-density was not checked (runs 033, 036 and 042). The chip-level checks must therefore
+density was not checked (runs 033, 036 and 048). The chip-level checks must therefore
 include the SRAM layouts.
 
 Equivalence and unknown values
@@ -297,18 +310,18 @@ Clock-port skew bound      100 ps                  unchanged               uncha
 Port budgets               as in the budget table  same percentages        same percentages
 Scan shift                 40 ns                   unchanged               unchanged
 LLR range                  -32 to +31              -32 to +31              -31 to +31
-Cells                      as routed               cells on failing paths  the second's, 25 spares
+LLR bit-0 outputs          registered              registered              clip after the register
+Cells                      as routed               cells on failing paths  the second's, 24 spares
                                                    resized, none added     connected
 Pins, outline, power       as routed               equal                   equal
 grid, clock tree, macros
-Masks changed              (base)                  all                     mcon, met1, via, met2
-Spare cells                84 modules              the same, untouched     25 used, 1,067 free
-Setup slack at ss          +0.240 ns               +0.038 ns               +0.030 ns
+Masks changed              (base)                  all                     mcon to met4
+Spare cells                84 modules              the same, untouched     24 used, 1,068 free
+Setup slack at ss          +0.240 ns               +0.038 ns               +0.034 ns
 Hold slack at ff           +0.086 ns               +0.086 ns               +0.086 ns
 Power on the workload      122.4 mW                125.4 mW                125.4 mW
 Static drop                0.38%                   0.39%                   0.39%
-Sign-off                   run 033, PASS           run 036, PASS           run 042, OPEN (slew
-                                                                           of 15 LLR data nets)
+Sign-off                   run 033, PASS           run 036, PASS           run 048, PASS
 =========================  ======================  ======================  ======================
 
 The shorter period costs 0.47 ns on core paths and 0.93 ns on ``axi_clk``

@@ -45,7 +45,9 @@ Port                          Dir   Width  Clock      Function
 ``scan_out``                  out   8      both       scan chain outputs
 ============================  ====  =====  =========  ==================================
 
-Every output is driven from a register. ``scan_out`` reads 0 in the RTL and
+Every output is driven from a register, except that in the third revision
+bit 0 of each LLR field passes the clip after its register (*Samples and
+LLRs*). ``scan_out`` reads 0 in the RTL and
 is connected once the chains are stitched. In ``func`` mode ``scan_en`` and
 ``test_mode`` must be 0.
 
@@ -69,6 +71,14 @@ Each LLR field is a two's-complement 6-bit number. The FEC decoder sees
 ``6'b100000`` (specification, *Demapper*). A decoder that must work with
 all three can treat -32 as -31, since that is what the third revision sends
 for the same soft value. In QPSK, bits 23:12 are 0 in every revision.
+
+Every LLR output comes straight from a register in the first and second
+revisions. In the third, bit 0 of each field (``llr_data[0]``, ``[6]``,
+``[12]`` and ``[18]``) is combinational after the field's register, since
+the clip is made there in metal. Those four bits can change more than once
+in a cycle after a ``clk`` edge and are valid at the next edge. The chip
+must time them with the third revision's views, which carry the clip's
+delay. Its figures are in the integration notes, section *Port budgets*.
 
 Reset timing
 ------------

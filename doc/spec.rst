@@ -412,6 +412,24 @@ can carry one step more confidence than any bit-0 decision, and a soft
 decoder that takes LLR magnitudes as given weighs the two bit values
 unequally. Every other behaviour of the three revisions is the same.
 
+In the third revision the LLR registers load exactly what they load in the
+first two, -32 included, and the clip acts on their outputs. For each field
+``f`` with register bits ``Q5..Q0``, bits 5:1 of the output are the register
+bits and bit 0 is
+
+::
+
+  Q0 | (Q5 & ~Q1 & ~Q2 & ~Q3 & ~Q4)
+
+so ``6'b100000`` leaves the block as ``6'b100001`` and every other code is
+unchanged. A field of zeros, as in bits 23:12 in QPSK, stays zero. The four
+bit-0 outputs (``llr_data[0]``, ``[6]``, ``[12]`` and ``[18]``) are
+therefore combinational after their registers, while the other 20 bits and
+``llr_valid`` come straight from registers. Because the clip reads six
+register bits, a bit-0 output can change more than once within a cycle
+after a ``clk`` edge, and it is valid at the next ``clk`` edge, as the port
+budgets assume for every output.
+
 ===========  ================  ===================================
 Bits         QPSK              16QAM
 ===========  ================  ===================================
