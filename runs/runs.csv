@@ -47,3 +47,7 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 046,8fd04f5,signoff,6,44610,0.030,0.000,0.086,0,0,4314688,50.9,--release on the third revision; SIGNOFF FAIL (electrical open; a release allows none); folded into record 043
 047,89a6297,signoff,6,44610,0.034,0.000,0.086,0,0,4314688,50.9,third revision restated with the clip after the LLR registers; reach table of 58 copies and 84 modules; one layout; sign-off timing electrical frozen and layout groups with --only pass; 24 spares; 52 nets rerouted; masks mcon to met4
 048,ee99d62,signoff,6,44610,0.034,0.000,0.086,0,0,4314688,50.9,third revision whole sign-off with --record; SIGNOFF PASS (32 passed); electrical passes at every corner; 0 cells changed; signoff/pending empty
+049,859592c,signoff,6,44610,0.034,0.000,0.086,0,0,4314688,50.9,--release on the third revision (working build); SIGNOFF PASS (33 passed); folded into record 050
+050,859592c,signoff,6,44610,0.240,0.000,0.086,0,0,4314688,50.8,release 1.3 rebuilt: make signoff from a clean checkout (122 min); rdfe PASS 31; rdfe_eco PASS 32; rdfe_meco PASS 33; layouts equal release 1.2 and run 048
+051,859592c,signoff,6,44610,0.240,0.000,0.086,0,0,4314688,50.8,--release on the first revision; SIGNOFF PASS (31 passed); folded into record 050
+052,859592c,signoff,6,44610,0.038,0.000,0.086,0,0,4314688,50.9,--release on the second revision; SIGNOFF PASS (32 passed); folded into record 050

@@ -22,50 +22,60 @@ yellow. Cells between registers are coloured by the unit of most of their
 neighbours. Each black square is one of the 84 modules of tied-off spare
 cells, drawn larger than it is (a module is 28.5 x 5.4 um).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 adds the third revision. The specification now clips each LLR to
--31..+31 so that the code `6'b100000` is never sent, because a soft decoder
-that takes LLR magnitudes as given would otherwise weigh the two bit values
-unequally (`doc/spec.rst`, section Demapper). The second revision's masks
-are taken as built, and the change is made in metal with 25 of the 1,092
-spare cells: no cell is added, moved, resized or removed, and only the mcon,
-met1, via and met2 masks change. The first and second revisions are those
-of release 1.1, rebuilt unchanged.
+Release 1.3 signs off the third revision. The specification clips each LLR
+to -31..+31 so that the code `6'b100000` is never sent, because a soft
+decoder that takes LLR magnitudes as given would otherwise weigh the two bit
+values unequally (`doc/spec.rst`, section Demapper). The second revision's
+masks are taken as built, and the change is made in metal with 24 of the
+1,092 spare cells: no cell is added, moved, resized or removed. The first
+and second revisions are those of release 1.1, rebuilt unchanged.
+
+In release 1.2 the clip sat before the LLR registers. The small cells that
+drive the registers' data nets could not reach any spare module within the
+0.5 ns slew limit, so that revision stayed open. Release 1.3 keeps the
+registers and clips their outputs: bit 0 of each field becomes
+`Q0 | (Q5 & ~Q1 & ~Q2 & ~Q3 & ~Q4)`, and those four outputs are therefore
+combinational after their registers (`doc/interface.rst`, section Samples
+and LLRs; `doc/integration.rst`, section Port budgets).
 
 ![Third revision: the four spare modules used, ringed in red](doc/img/rdfe_meco_overview.png)
 
-![Patch region: LLR registers (blue), used spares (red), the changed nets on met1 (green) and met2 (orange)](doc/img/rdfe_meco_patch.png)
+![Patch region: LLR registers (blue), port buffers that move (cyan), used spares (red), the changed nets on met1 (green), met2 (orange), met3 (purple) and met4 (olive)](doc/img/rdfe_meco_patch.png)
 
 How it is built (`doc/eco.rst`, section Metal-only changes):
 
 - The frozen RTL, model, case generator and testbench are not edited. The
   change is the patch set in `eco/meco/`, which make applies to copies in
   `build/meco/src`; `design_meco.json` names the copies.
-- `eco/meco/fix.gates` is the gate-level difference, six gates a field and a
-  buffer, and `eco/map_spares.py` maps it onto the nearest free spares,
-  weighing each tap by its driver's strength.
-- `eco/metal.tcl` routes the 54 changed nets alone, on met1 and met2, in a
+- `eco/reach.py` lists the 58 copies of the 24 register outputs that the
+  flow buffered toward the port buffers, and estimates the slew of a tap on
+  each from every spare module, with a model fitted on run 042's measured
+  slews (run record 047).
+- `eco/meco/fix.gates` is the gate-level difference, six gates a field, and
+  `eco/map_spares.py` maps it onto free spares with the reach estimate as a
+  hard bound. The last gate of each field takes over the input pin of bit
+  0's port buffer, and every other load of that net, scan inputs among
+  them, stays.
+- `eco/metal.tcl` routes the 52 changed nets alone, on met1 to met4, in a
   scratch session that holds every other net as special wiring, and
   `eco/splice_def.py` splices their wiring into a copy of the second
   revision's DEF. No antenna repair is run; the antenna check passes.
 - Checks: every other net, all 861 clock nets among them, keeps its wiring
-  (`make meco-check-wires`); the mask check XORs every GDS layer and
-  datatype and finds only the four routing masks changed (`make
-  check-masks`); the patched RTL is proved equal to the frozen RTL with each
-  `100000` field mapped to `100001` (`make meco-proof`), and both wrong
-  clippings of the review are rejected (`make meco-proof-test`).
+  (`make meco-check-wires`), and the scan chains trace as in the second
+  revision. The mask check XORs every GDS layer and datatype and finds only
+  the routing masks mcon to met4 changed (`make check-masks`). The patched
+  block is proved equal to the frozen RTL with each `100000` field mapped
+  to `100001`, register by register and from both resets, in one job over
+  the whole block (`make meco-proof`), and three wrong clippings are
+  rejected (`make meco-proof-test`).
 
-The third revision is not signed off. Run 042 ends `SIGNOFF OPEN`: 31
-checks pass, equivalence, the frozen check (0 cells changed) and the
-directed bench among them, and the electrical check fails. The LLR
-registers' data nets are driven by small cells (o21ai_0 to a22o_1) that the
-flow sized for a few microns, the nearest spare module lies 40 to 180 um
-away, and 15 of the 24 tapped nets pass the constraints' 0.5 ns slew limit
-at ss_100C_1v60 (worst 0.98 ns). Setup through the patch has +2.35 ns, but
-metal alone cannot shorten the taps, so the item stands in
-`signoff/pending` (run records 041 and 042). `--release` therefore cannot
-pass on the third revision.
+Run 048 gives `SIGNOFF PASS` with 32 checks, and `signoff/pending` is
+empty. A clean checkout of commit `859592c` rebuilt all three revisions
+with `make signoff`, the first two byte for byte as in release 1.2 and the
+third as in run 048 (run record 050). `--release` passes on the third
+revision (run 049) and on the first and second (runs 051 and 052).
 
 ## Release 1.1
 
@@ -124,12 +134,13 @@ slack at 80 MHz (run record 033), and left the base 0.07 ns further from
 
 ## Targets and results
 
-Release 1.2. The second revision is the routed first revision after two
+Release 1.3. The second revision is the routed first revision after two
 timing ECO rounds that resize 121 cells. Figures for the first two
-revisions come from the release runs 044 and 045 of commit `8fd04f5` and
-the own checks of the same clean build (record 043); they equal those of
-release 1.1 (runs 039 and 040, commit `591b06c`) and of the whole sign-off
-runs 033 and 036, and the layouts are the same byte for byte. Paths
+revisions come from the release runs 044 and 045 of release 1.2 (commit
+`8fd04f5`, record 043); the clean build of release 1.3 (record 050) gave
+the same layouts byte for byte and the same figures in its release runs
+051 and 052. They equal those of release 1.1 (runs 039 and 040, commit
+`591b06c`) and of the whole sign-off runs 033 and 036. Paths
 through the SRAMs rest on their typical-only timing view with a 10%
 derate, so those figures are estimates.
 
@@ -150,27 +161,29 @@ derate, so those figures are estimates.
 | Scan | 8 chains, full scan | 750 to 751 flops (core), 453 (AXI), all shift true at 25 MHz; spare flops on no chain | 037 | same | 037 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built, read back within 4.1 ps | 037 | built, read back within 4.1 ps | 037 |
 
-Third revision, release 1.2, from the whole sign-off run 042 of commit
-`d6378a9` and the own checks of the same layout (run record 042). The
-clean build of record 043 gave the same layout and figures, and its
-`--release` run 046 fails on the open slew item:
+Third revision, release 1.3, from the whole sign-off run 048 of commit
+`ee99d62` and the own checks of the same layout (run records 047 and 048).
+The clean build of record 050 gave the same layout and figures, and
+`--release` passes on it (run 049):
 
 | Target | Specification | Third revision, 83.2 MHz | Run |
 |---|---|---|---|
-| Core clock | 12.019 ns at ss, 1.60 V, 100 C, 5% OCV | setup +0.030 ns, TNS 0; through the patch +2.35 ns | 042 |
-| Hold | 50 ps uncertainty, ss and ff | +0.086 ns (ff); through the patch +0.46 ns | 042 |
-| LLR range | -31 to +31, `6'b100000` never sent | directed checks in `qpsk_drift` and `qam16_drift` pass; proof against the mapped frozen RTL | 042 |
-| Metal-only change | no cell added, moved, resized or removed | 0, 0, 0, 0 (frozen check); clock tree and met5 unchanged | 042 |
-| Masks | the fewer the better | mcon, met1, via, met2 changed; nothing up to li1, nor via2 to met5 | 042 |
-| Spares | nearest of their type | 25 in 4 modules, largest distance 179.2 um | 042 |
-| Slew | 0.5 ns (constraints) | 15 LLR data nets over at ss (worst 0.98 ns): open | 042 |
-| Static IR drop | 3% per rail | 0.39% (7.0 mV) | 042 |
-| Power (workload) | none | 125.4 mW | 042 |
-| DRC, LVS | clean | 0 markers, clean (SRAMs as black boxes) | 042 |
+| Core clock | 12.019 ns at ss, 1.60 V, 100 C, 5% OCV | setup +0.034 ns, TNS 0 | 048 |
+| Hold | 50 ps uncertainty, ss and ff | +0.086 ns (ff) | 048 |
+| LLR outputs | 45% output delay | worst +2.450 ns (`llr_data[6]`, a bit-0 output), +4.030 ns on the second revision (own timing) | 048 |
+| LLR range | -31 to +31, `6'b100000` never sent | directed checks in `qpsk_drift` and `qam16_drift` pass; one-job proof against the mapped frozen RTL | 048 |
+| Metal-only change | no cell added, moved, resized or removed | 0, 0, 0, 0 (frozen check); clock tree and met5 unchanged | 048 |
+| Masks | the fewer the better | mcon, met1, via, met2, via2, met3, via3, met4 changed; nothing up to li1, nor via4 and met5 | 047 |
+| Spares | within reach of their taps | 24 in modules 67, 73, 79 and 80; worst slew estimate 0.402 ns | 047 |
+| Slew, load, fanout | 0.5 ns (constraints) | 0 pins over at every corner in both modes; patch nets 0.401 ns or less at ss (own extraction) | 048 |
+| Scan | chains as in the second revision | 8 chains traced flop for flop as before | 047 |
+| Static IR drop | 3% per rail | 0.39% (7.0 mV) | 048 |
+| Power (workload) | none | 125.4 mW | 048 |
+| DRC, LVS | clean | 0 markers, clean (SRAMs as black boxes) | 048 |
 
 Release 1.0's figures (runs 025 to 029, commit `cdd2e3a`) are in the cost
 table above and in run record 025. Run commits: 041 `2b8c61b`, 042
-`d6378a9`, 043 to 046 `8fd04f5`, 030 and 031 `ae221ca`, 032
+`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 030 and 031 `ae221ca`, 032
 and 033 `af31702`, 034 to 036 `81fc86e`, 037 to 040 `591b06c`
 (`runs/runs.csv`).
 
@@ -207,17 +220,21 @@ Closed:
 - Release 1.1: `make signoff` from a clean checkout and `--release` on both
   configurations pass (run record 037).
 - The third revision's sources, cases and bench as patches on copies, its
-  directed checks, the frozen bench's recorded failures on the patched RTL
-  (`gaps` alone), the proof of the change and its test, the metal-only
-  stage with its wiring, spare-cell and mask checks, equivalence of the
-  patched layout, its views (`make views REV=meco`, read back within
-  4.2 ps), and every sign-off check but one (run 042).
-- Release 1.2: `make signoff` from a clean checkout builds all three
-  revisions (status 0, 71 minutes); `--release` passes on the first and
-  second (runs 044 and 045) and fails on the third (run 046), whose slew
-  item is open (run record 043). Release 1.1 stays buildable from commit
-  `591b06c`. Later commits change documents, records and a comment of
-  the gate list only (its edits are the same).
+  directed checks and the check of the first edge after each reset, the
+  frozen bench's recorded failures on the patched RTL (`gaps` alone), the
+  reach table, the one-job proof of the change and its three wrong
+  clippings, the metal-only stage with its wiring, scan, spare-cell and
+  mask checks, equivalence of the patched layout, and `SIGNOFF PASS` (run
+  048) with `signoff/pending` empty.
+- Release 1.2: `make signoff` from a clean checkout built all three
+  revisions, and `--release` passed on the first and second (run record
+  043). It stays buildable from commit `8fd04f5`; its third revision is
+  replaced by release 1.3's.
+- Release 1.3: `make signoff` from a clean checkout builds all three
+  revisions (status 0, 122 minutes) and signs off each, and `--release`
+  passes on all three (runs 049, 051 and 052, run record 050). Run 049 was
+  made on the working build of the same commit, whose third-revision files
+  the clean build reproduces byte for byte.
 
 RTL freeze: the RTL is frozen at commit `0ade19c`. The block is flat, so
 flat timing across levels does not arise.
@@ -245,24 +262,32 @@ Open:
 - The ECO's detailed route also rewired 27 signal nets beside the changed
   cells, which were not held (22 in release 1.0). No clock net changed
   (`make eco-check-wires`, `doc/eco.rst`).
-- The third revision breaks the 0.5 ns slew limit on 15 LLR register data
-  nets (worst 0.98 ns at ss, 0.55 ns at tt), so it ends `SIGNOFF OPEN` and
-  `--release` cannot pass on it (`signoff/pending`, run records 041 and 042,
-  design review N1). The first and second revisions are signed off.
-- The clipping proof is three jobs, not one: a whole-block job with the map
-  gave no verdict in 32 minutes. It covers six fingers, and the demapper
-  from its reset only (`eco/meco/proof/README.rst`).
+- The clipping proof covers six fingers only. Its wrong clipping that
+  keeps the clip before the register as well shows no difference at any
+  port, and the equivalence check then ends the paired job without a
+  verdict (exit status 2). The test accepts that end only with the reason
+  and the four bit-0 registers as its failing points, so it rests on the
+  checker's diagnosis rather than a counterexample. Glitches and clock
+  crossings are outside the proof (`eco/meco/proof/README.rst`).
+- The reach model was fitted on the 25 nets of one earlier layout, and its
+  estimates ranged from 0.078 ns under to 0.115 ns over the measured slews.
+  Its bound leaves that margin, but a net unlike those can fall outside it.
+  The sign-off extraction and the own extraction differ on the patch's
+  nets: the own one reads 0.401 ns on `net25366`, while the sign-off
+  check's worst pin is an SRAM address at 0.357 ns.
 - The third revision's directed values come from a tail appended to each
   drift case (finger 0 alone at a fixed weight), not from tracking, and
   exact class boundaries (+4096, -31 against -32) are not all hit. The bench
-  patch also delays the post-reset output assertions by one edge, a
-  start-up race of the frozen bench that only the four-state simulator
-  shows; the frozen bench keeps it.
+  patch delays the post-reset assertions by one edge, a start-up race of
+  the frozen bench that only the four-state simulator shows, and checks the
+  edge that Verilator then skips with a plain comparison; the frozen bench
+  keeps the race.
 - Spare cells: the distance bound is measured between cell centres, not
   along a routed wire. The spare flops are on no scan chain, so a change
   that uses one adds an untested flop unless it also stitches it in.
   Spares lie in 240 um bins, too far from pipeline-end registers for taps
-  on small drivers (design review N1).
+  on their small drivers (design review N1 and F8), so a later change on
+  such a register needs a copy that the flow has buffered.
 
 ## Building and testing
 
