@@ -21,6 +21,7 @@ include eco/meco.mk
 include eco/meco_bench.mk
 include eco/meco_proof.mk
 include flow/masks.mk
+include lp/lp.mk
 
 # CHECKS
 ci:

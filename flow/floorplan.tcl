@@ -38,10 +38,15 @@ set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
-# 2 H^2 - b H - c = 0 for a die of 2H by H
-set b [expr {4.0 * $margin_y + 2.0 * $margin_x}]
-set c [expr {$core_target - 4.0 * $margin_x * $margin_y}]
-set die_height [expr {($b + sqrt($b * $b + 8.0 * $c)) / 4.0}]
+# 2 H^2 - b H - c = 0 for a die of 2H by H. A revision that keeps an
+# earlier outline gives that die's height instead.
+if {[info exists ::env(FLOORPLAN_DIE_HEIGHT)]} {
+  set die_height $::env(FLOORPLAN_DIE_HEIGHT)
+} else {
+  set b [expr {4.0 * $margin_y + 2.0 * $margin_x}]
+  set c [expr {$core_target - 4.0 * $margin_x * $margin_y}]
+  set die_height [expr {($b + sqrt($b * $b + 8.0 * $c)) / 4.0}]
+}
 set core_rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -143,15 +148,20 @@ foreach {west east} [list \
 }
 
 # PINS
-set_io_pin_constraint -pin_names [get_ports {tx_in[*]}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {tx_out[*]}] -region right:*
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {
-  sample_data[*] sample_valid clk rst_n scan_en test_mode scan_in[*] scan_out[*]
-}]
-set_io_pin_constraint -region top:* -pin_names [get_ports {
-  llr_data[*] llr_valid s_axi_* irq axi_aclk axi_aresetn
-}]
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20
+# A revision that keeps an earlier pin placement places each pin as listed.
+if {[info exists ::env(FLOORPLAN_PINS)]} {
+  source $::env(FLOORPLAN_PINS)
+} else {
+  set_io_pin_constraint -pin_names [get_ports {tx_in[*]}] -region left:*
+  set_io_pin_constraint -pin_names [get_ports {tx_out[*]}] -region right:*
+  set_io_pin_constraint -region bottom:* -pin_names [get_ports {
+    sample_data[*] sample_valid clk rst_n scan_en test_mode scan_in[*] scan_out[*]
+  }]
+  set_io_pin_constraint -region top:* -pin_names [get_ports {
+    llr_data[*] llr_valid s_axi_* irq axi_aclk axi_aresetn
+  }]
+  place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20
+}
 
 # TAPS
 tapcell -distance 14 -tapcell_master $tap_master -halo_width_x $halo -halo_width_y $halo

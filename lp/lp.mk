@@ -1,0 +1,155 @@
+# LOW-POWER REVISION (rdfe_lp)
+# A new full-layer layout of the 83.2 MHz block with the third revision's
+# function, the symmetric clip before the LLR registers. The frozen RTL,
+# model, generator and bench stay as they are; make applies the patches to
+# copies in LP_SRC, and design_lp.json names those copies. The bench and the
+# generator take the third revision's locked patches, so the cases are those
+# of the third revision (build/meco/cases, which the patched bench reads).
+LP_DIR := $(BUILD)/lp
+LP_SRC := $(LP_DIR)/src
+LP_PATCHES := lp/rtl.patch eco/meco/model.patch eco/meco/cases.patch eco/meco/bench.patch
+LP_RTL := $(addprefix $(LP_SRC)/,$(RTL))
+
+.PHONY: lp-src lp-cases
+
+lp-src: $(LP_SRC)/patched
+lp-cases: lp-src meco-cases
+
+# Fresh copies of the frozen sources, then every patch in its order. A patch
+# that does not apply cleanly (fuzz or offset refused) stops the build. The
+# RTL patch may change the demapper alone.
+$(LP_SRC)/patched: $(RTL) rtl/files.f model/rdfe_model.py model/gen_cases.py tb/rdfe_tb.sv $(LP_PATCHES) lp/lp.mk
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	cp -r rtl model tb $(LP_SRC)/
+	for p in $(LP_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_SRC) < $$p > $(LP_SRC)/$$(basename $$p .patch).out \
+	    || { cat $(LP_SRC)/$$(basename $$p .patch).out; exit 1; }; \
+	done
+	test "$$(diff -rq rtl $(LP_SRC)/rtl | wc -l)" -eq 1
+	! diff -q rtl/rdfe_demapper.sv $(LP_SRC)/rtl/rdfe_demapper.sv > /dev/null
+	sed 's|^rtl/|$(LP_SRC)/rtl/|' rtl/files.f > $(LP_SRC)/files.f
+	touch $@
+
+# SYNTHESIS
+# The first pass gates every bank of four or more registers under one load
+# enable. The budget check then times each inferred gate's enable with the
+# gate's clock 0.63 ns early; the banks of any gate that misses keep their
+# multiplexers in a second pass, which must leave no miss.
+LP_SYNTH := $(LP_DIR)/synth
+LP_SYNTH_SDC := constraints/lp/rdfe_synth_lp.sdc
+LP_GATE_BUDGET_NS := 0.63
+
+.PHONY: lp-synth lp-gate-budget-test
+
+lp-synth: $(LP_SYNTH)/rdfe.v
+
+# One pass into $(1), with the banks of list $(2) kept ungated
+lp_synth_pass = mkdir -p $(1) && FINGERS=$(FINGERS) THREADS=$(THREADS) $(SYNTH_RUN) tools/synth_lp.tcl $(LP_SRC)/files.f \
+  $(SRAM_LIB) $(1) $(LP_SYNTH_SDC) $(2) > $(1)/synth.log 2>&1 && grep -E 'FLOW-040|SEQ-011' $(1)/synth.log \
+  || { tail -20 $(1)/synth.log; exit 1; }
+
+# The budget check of the netlist in $(1), at a budget of $(2) ns
+lp_gate_budget = GATE_NETLIST=$(1)/rdfe.v GATE_SDC=$(ECO_SDC) GATE_BUDGET=$(2) GATE_OUT=$(1) SRAM_LIB=$(SRAM_LIB) \
+  $(call pnr_run_threads,4) lp/gate_budget.tcl > $(1)/budget.log 2>&1 && tail -1 $(1)/budget.log \
+  || { tail -5 $(1)/budget.log; exit 1; }
+
+$(LP_SYNTH)/rdfe.v: $(LP_SRC)/patched tools/synth_lp.tcl $(SDC_FILES) $(ECO_SDC) $(LP_SYNTH_SDC) $(SRAM_LIB) \
+    $(SYNTH_DIR)/fingers lp/gate_budget.tcl
+	rm -rf $(LP_SYNTH) && mkdir -p $(LP_SYNTH)
+	$(call lp_synth_pass,$(LP_SYNTH)/pass1,)
+	$(call lp_gate_budget,$(LP_SYNTH)/pass1,$(LP_GATE_BUDGET_NS))
+	if test -s $(LP_SYNTH)/pass1/misses.txt; then \
+	  $(call lp_synth_pass,$(LP_SYNTH)/pass2,$(LP_SYNTH)/pass1/misses.txt); \
+	  $(call lp_gate_budget,$(LP_SYNTH)/pass2,$(LP_GATE_BUDGET_NS)); \
+	  ! test -s $(LP_SYNTH)/pass2/misses.txt || { echo "enables still over budget after the second pass"; exit 1; }; \
+	  ln -sfn pass2 $(LP_SYNTH)/final; \
+	else ln -sfn pass1 $(LP_SYNTH)/final; fi
+	cp -r $(LP_SYNTH)/final/. $(LP_SYNTH)/
+	rm -f $(LP_SYNTH)/misses.txt
+
+# The same check with the clock pins a whole period early must list misses.
+lp-gate-budget-test: $(LP_SYNTH)/rdfe.v
+	rm -rf $(LP_SYNTH)/budget_test && mkdir -p $(LP_SYNTH)/budget_test
+	cp $(LP_SYNTH)/rdfe.v $(LP_SYNTH)/budget_test/
+	$(call lp_gate_budget,$(LP_SYNTH)/budget_test,12.019)
+	test -s $(LP_SYNTH)/budget_test/misses.txt
+	grep -q 'enables over budget: [1-9]' $(LP_SYNTH)/budget_test/budget.log
+	@echo "the budget check lists the enables that miss a 12.019 ns budget"
+
+# LAYOUT
+# The base's outline, pin placement, macro field, grid, spare plan and scan
+# architecture, with a netlist, clock tree, placement and route of its own.
+# The stages are the base's scripts but for the clock tree, and every stage
+# reruns when the content of its inputs changes.
+LP_PNR := $(LP_DIR)/pnr
+LP_FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(LP_PNR) FLOW_NETLIST=$(LP_SYNTH)/rdfe.v FLOW_SDC=$(ECO_SDC) \
+  SRAM_LEF=$(FLOW_DIR)/sram.lef SRAM_LIB=$(SRAM_LIB)
+LP_HELD := FLOORPLAN_DIE_HEIGHT=$$(awk '$$1 == "die_um" { print $$3 }' $(FLOW_DIR)/1_floorplan.txt) \
+  FLOORPLAN_PINS=$(LP_PNR)/base_pins.tcl
+LP_SDC_FILES := $(ECO_SDC) constraints/rdfe_common.sdc constraints/rdfe_shift.sdc /opt/signoff/sdc.tcl
+
+define lp_stage
+	$(LP_FLOW_ENV) $(2) $(PNR_RUN) $(1) > $(LP_PNR)/$(3).log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(LP_PNR)/$(3).log | tail -5; echo "stage $(3) failed, see $(LP_PNR)/$(3).log"; exit 1; }
+endef
+
+.PHONY: lp-floorplan lp-place lp-cts lp-route lp-final
+
+lp-floorplan: $(LP_PNR)/1_floorplan.odb
+lp-place: $(LP_PNR)/3_place.odb
+lp-cts: $(LP_PNR)/4_cts.odb
+lp-route: $(LP_PNR)/5_route.odb
+lp-final: $(LP_PNR)/6_final.odb $(LP_PNR)/6_final.gds
+
+$(LP_PNR)/base_pins.tcl: $(FLOW_DIR)/1_floorplan.odb lp/base_pins.py
+	mkdir -p $(@D)
+	python3 lp/base_pins.py $(FLOW_DIR)/1_floorplan.def $@
+
+LP_FLOORPLAN_INPUTS := $(LP_SYNTH)/rdfe.v $(LP_SDC_FILES) $(FLOW_DIR)/sram.lef $(SRAM_LIB) $(FLOW_DIR)/1_floorplan.txt \
+  $(LP_PNR)/base_pins.tcl flow/common.tcl flow/spare_pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/check_macros.tcl
+LP_PLACE_INPUTS := $(LP_PNR)/1_floorplan.odb $(LP_SDC_FILES) flow/common.tcl flow/spare_pins.tcl flow/scan.tcl \
+  flow/scan_swap.tcl flow/scan_stitch.tcl lp/scan_gates.tcl flow/place.tcl flow/spares.tcl flow/check_macros.tcl
+LP_CTS_INPUTS := $(LP_PNR)/3_place.odb $(LP_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl flow/corners.tcl \
+  lp/cts.tcl
+LP_ROUTE_INPUTS := $(LP_PNR)/4_cts.odb $(LP_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl flow/corners.tcl \
+  flow/route.tcl
+LP_FINAL_INPUTS := $(LP_PNR)/5_route.odb $(FLOW_DIR)/sram.lef $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl \
+  flow/final.tcl flow/check_macros.tcl
+
+$(LP_PNR)/1_floorplan.sum: $(LP_FLOORPLAN_INPUTS) flow-sums
+	$(call content_sum,$(LP_FLOORPLAN_INPUTS))
+
+$(LP_PNR)/1_floorplan.odb: $(LP_PNR)/1_floorplan.sum
+	$(call lp_stage,flow/floorplan.tcl,$(LP_HELD),1_floorplan)
+
+$(LP_PNR)/3_place.sum: $(LP_PLACE_INPUTS) flow-sums
+	$(call content_sum,$(LP_PLACE_INPUTS))
+
+$(LP_PNR)/3_place.odb: $(LP_PNR)/3_place.sum
+	$(call lp_stage,lp/scan.tcl,,2_scan)
+	$(call lp_stage,flow/place.tcl,,3_place)
+
+$(LP_PNR)/4_cts.sum: $(LP_CTS_INPUTS) flow-sums
+	$(call content_sum,$(LP_CTS_INPUTS))
+
+$(LP_PNR)/4_cts.odb: $(LP_PNR)/4_cts.sum
+	$(call lp_stage,lp/cts.tcl,,4_cts)
+
+$(LP_PNR)/5_route.sum: $(LP_ROUTE_INPUTS) flow-sums
+	$(call content_sum,$(LP_ROUTE_INPUTS))
+
+$(LP_PNR)/5_route.odb: $(LP_PNR)/5_route.sum
+	$(call lp_stage,flow/route.tcl,,5_route)
+
+$(LP_PNR)/6_final.sum: $(LP_FINAL_INPUTS) flow-sums
+	$(call content_sum,$(LP_FINAL_INPUTS))
+
+$(LP_PNR)/6_final.odb: $(LP_PNR)/6_final.sum
+	$(call lp_stage,flow/final.tcl,,6_final)
+
+$(LP_PNR)/6_final.gds: $(LP_PNR)/6_final.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
+	  -rd lefs="$(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/sram.lef)" \
+	  -rd cells="$(GDS_CELLS)" -rd def=$(LP_PNR)/6_final.def -rd top=rdfe -rd out=$(LP_PNR)/6_final.tmp.gds \
+	  > $(LP_PNR)/6_final_gds.log 2>&1 || { tail -5 $(LP_PNR)/6_final_gds.log; exit 1; }
+	mv $(LP_PNR)/6_final.tmp.gds $@
