@@ -22,6 +22,7 @@ include eco/meco_bench.mk
 include eco/meco_proof.mk
 include flow/masks.mk
 include lp/lp.mk
+include lp/reports.mk
 
 # CHECKS
 ci:

@@ -110,7 +110,7 @@ LP_FLOORPLAN_INPUTS := $(LP_SYNTH)/rdfe.v $(LP_SDC_FILES) $(FLOW_DIR)/sram.lef $
 LP_PLACE_INPUTS := $(LP_PNR)/1_floorplan.odb $(LP_SDC_FILES) flow/common.tcl flow/spare_pins.tcl flow/scan.tcl \
   flow/scan_swap.tcl flow/scan_stitch.tcl lp/scan_gates.tcl flow/place.tcl flow/spares.tcl flow/check_macros.tcl
 LP_CTS_INPUTS := $(LP_PNR)/3_place.odb $(LP_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl flow/corners.tcl \
-  lp/cts.tcl
+  lp/cts.tcl lp/clock_tree.tcl
 LP_ROUTE_INPUTS := $(LP_PNR)/4_cts.odb $(LP_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl flow/corners.tcl \
   flow/route.tcl
 LP_FINAL_INPUTS := $(LP_PNR)/5_route.odb $(FLOW_DIR)/sram.lef $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl \
