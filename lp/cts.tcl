@@ -13,75 +13,46 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 buffer_ports
 detailed_placement
 
-# Rising arrival at the slow corner, registers apart from gates and macros
-proc register_arrivals {clock} {
-  set times {}
-  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
-    set cell [$pin instance]
-    if {[get_property $cell is_macro] || [string match *sdlclkp* [get_property $cell ref_name]]} {
-      continue
-    }
-    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
-    if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] && $late ne "---"} {
-      lappend times $late
-    }
-  }
-  if {[llength $times] == 0} {
-    error "no register arrival for $clock"
-  }
-  return $times
-}
-
-proc arrival_summary {label clock} {
-  set times [register_arrivals $clock]
-  set low [tcl::mathfunc::min {*}$times]
-  set high [tcl::mathfunc::max {*}$times]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  puts [format "%s: %s registers %d, mean %.3f, earliest %.3f, latest %.3f, spread %.3f ns" \
-    $label $clock [llength $times] $mean $low $high [expr {$high - $low}]]
-  return $mean
-}
-
-# CORE TREE
-# Built by plan from the leaves up (lp/clock_tree.tcl), then each leaf
-# buffer is sized to the mean arrival of the registers behind gates.
-source lp/clock_tree.tcl
-detailed_placement
+# CLOCK TREES
+# One tree for each clock port. The core tree takes every core register, the
+# 149 clock gates and both clock pins of each SRAM, and is balanced at the
+# registers through the gates, so each gate's clock pin arrives early by the
+# gate's own delay. Clusters of up to 30 sinks within 200 um keep the leaf
+# levels few over the wide band.
+clock_tree_synthesis -apply_ndr none -sink_clustering_size 30 -sink_clustering_max_diameter 200
 estimate_parasitics -placement
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-balance_leaves
 
 # TRUNK RULE
-# The root and the three levels below it run furthest and carry the most
-# current, so they take double width and double spacing on met3 and met4.
+# The nets of the first three levels below clk run furthest and carry the
+# most current, so they take double width and double spacing on met3 and
+# met4.
 create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+set block [ord::get_db_block]
+set level_nets [list [$block findNet clk]]
 set trunk_nets 0
-foreach inst $clock_cells {
-  if {[regexp {^clk_(root|l([0-9]+))_?} [$inst getName]] && ([$inst getName] eq "clk_root"
-      || [lindex [regexp -inline {^clk_l([0-9]+)_} [$inst getName]] 1] >= 3)} {
-    set output [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]
-    assign_ndr -ndr clock_trunk -net [[[$inst findITerm $output] getNet] getName]
+for {set level 0} {$level < 3} {incr level} {
+  set next {}
+  foreach net $level_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match *clkbuf* [$inst getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  foreach net $next {
+    assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
   }
+  set level_nets $next
 }
 puts "trunk nets on the double rule: $trunk_nets"
-
-# AXI TREE
-# The tree builder builds the AXI tree, first behind its RTL gate.
-set axi_gated {}
-foreach iterm [[$block findNet axi_aclk] getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4"} {
-    lappend axi_gated [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-clock_tree_synthesis -clk_nets $axi_gated -apply_ndr none
-clock_tree_synthesis -clk_nets [list axi_aclk] -apply_ndr none
-estimate_parasitics -placement
-set_propagated_clock [all_clocks]
-arrival_summary "after the trees" core_clk
-arrival_summary "after the trees" axi_clk
 
 # SPARE FLOPS
 # The tree builder stops on a dont_touch flop, so the spare flops are marked
@@ -137,13 +108,6 @@ repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1
 # Timing repair rebuffers the scan enable as if it were idle, so its slew is
 # repaired once more, and timing after that.
 repair_slew
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1
-
-# POWER RECOVERY
-# Timing repair leaves some 16,000 buffers, the largest share of the logic's
-# power, many of them larger than the slack needs. Spare slack goes back to
-# power, and setup and hold are repaired again with the same margins.
-repair_timing -recover_power 100
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1
 
 # SHIFT-MODE HOLD

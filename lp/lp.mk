@@ -108,9 +108,9 @@ $(LP_PNR)/base_pins.tcl: $(FLOW_DIR)/1_floorplan.odb lp/base_pins.py
 LP_FLOORPLAN_INPUTS := $(LP_SYNTH)/rdfe.v $(LP_SDC_FILES) $(FLOW_DIR)/sram.lef $(SRAM_LIB) $(FLOW_DIR)/1_floorplan.txt \
   $(LP_PNR)/base_pins.tcl flow/common.tcl flow/spare_pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/check_macros.tcl
 LP_PLACE_INPUTS := $(LP_PNR)/1_floorplan.odb $(LP_SDC_FILES) flow/common.tcl flow/spare_pins.tcl flow/scan.tcl \
-  flow/scan_swap.tcl flow/scan_stitch.tcl lp/scan_gates.tcl flow/place.tcl flow/spares.tcl flow/check_macros.tcl
+  flow/scan_swap.tcl flow/scan_stitch.tcl lp/scan.tcl lp/scan_gates.tcl $(LP_PNR_SETTINGS) flow/place.tcl flow/spares.tcl flow/check_macros.tcl
 LP_CTS_INPUTS := $(LP_PNR)/3_place.odb $(LP_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl flow/corners.tcl \
-  lp/cts.tcl lp/clock_tree.tcl
+  lp/cts.tcl
 LP_ROUTE_INPUTS := $(LP_PNR)/4_cts.odb $(LP_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl flow/corners.tcl \
   flow/route.tcl
 LP_FINAL_INPUTS := $(LP_PNR)/5_route.odb $(FLOW_DIR)/sram.lef $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl \
@@ -126,7 +126,7 @@ $(LP_PNR)/3_place.sum: $(LP_PLACE_INPUTS) flow-sums
 	$(call content_sum,$(LP_PLACE_INPUTS))
 
 $(LP_PNR)/3_place.odb: $(LP_PNR)/3_place.sum
-	$(call lp_stage,lp/scan.tcl,,2_scan)
+	$(call lp_stage,lp/scan.tcl,PNR_SETTINGS=$(LP_PNR_SETTINGS),2_scan)
 	$(call lp_stage,flow/place.tcl,,3_place)
 
 $(LP_PNR)/4_cts.sum: $(LP_CTS_INPUTS) flow-sums
@@ -153,3 +153,23 @@ $(LP_PNR)/6_final.gds: $(LP_PNR)/6_final.odb flow/merge_gds.py
 	  -rd cells="$(GDS_CELLS)" -rd def=$(LP_PNR)/6_final.def -rd top=rdfe -rd out=$(LP_PNR)/6_final.tmp.gds \
 	  > $(LP_PNR)/6_final_gds.log 2>&1 || { tail -5 $(LP_PNR)/6_final_gds.log; exit 1; }
 	mv $(LP_PNR)/6_final.tmp.gds $@
+
+# SCAN SHIFT ON THE GATED NETLIST
+# The same shift run as the base's, on the routed netlist with the inferred
+# gates. A copy with one inferred gate's test enable tied low must fail, as
+# its registers then stop in shift.
+LP_CHECK_DIR := $(LP_DIR)/checks
+
+.PHONY: lp-check-scan lp-check-scan-test
+
+lp-check-scan: $(LP_PNR)/6_final.odb
+	$(MAKE) check-scan SCAN_NETLIST=$(LP_PNR)/6_final.v CHECK_DIR=$(LP_CHECK_DIR)
+
+lp-check-scan-test: $(LP_PNR)/6_final.odb lp/tie_test_enable.py
+	rm -rf $(LP_CHECK_DIR)/gate_test && mkdir -p $(LP_CHECK_DIR)/gate_test
+	python3 lp/tie_test_enable.py $(LP_PNR)/6_final.v $(LP_CHECK_DIR)/gate_test/tied.v
+	test $$(diff $(LP_PNR)/6_final.v $(LP_CHECK_DIR)/gate_test/tied.v | grep -c '^>') -eq 1
+	! $(MAKE) check-scan SCAN_NETLIST=$(LP_CHECK_DIR)/gate_test/tied.v CHECK_DIR=$(LP_CHECK_DIR)/gate_test \
+	  > $(LP_CHECK_DIR)/gate_test/check.out 2>&1
+	grep '^FAULT chain' $(LP_CHECK_DIR)/gate_test/check.out
+	@echo "the shift check rejects the netlist with one gate's test enable tied low"
