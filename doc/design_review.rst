@@ -315,3 +315,71 @@ the LLR registers (P1 to P4). Runs are those of the run records.
        bit-0 outputs are combinational after their registers in the third
        revision, valid at ``clk`` edges, and timed with its views.
      - Run 048 (setup to every LLR port with the 45% output delay).
+
+Low-power revision
+------------------
+
+The plan of the low-power revision (a new full-layer layout at 83.2 MHz
+with the clip before the LLR registers, clock gates from synthesis, a clock
+tree to a plan and the testbench locked) was reviewed before the work, and
+four serious faults were found. Runs are those of the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With the clip before the registers, the four bit-0 LLR registers
+       load ``100001`` where the frozen ones load ``100000``, so a paired
+       proof against the frozen RTL has no partner for them, and release
+       1.2's proof of this form found no relation.
+     - serious
+     - The reference is the frozen RTL with the map on the next state of
+       its LLR register, so every register pairs. A proof on the demapper
+       alone ties that reference to the frozen demapper with the map after
+       its register.
+     - ``make lp-proof``: paired block job and the job from both resets,
+       exit 0; both demapper jobs, exit 0. ``make lp-proof-test``: three
+       wrong clippings rejected, the third revision's output-side form
+       among them (``lp/proof/README.rst``).
+   * - L2
+     - Gating the SRAM chip selects changes ``csb1`` in cycles whose read
+       data nothing uses, which the equivalence check, comparing macros
+       at their pins, cannot accept, and the sign-off power adds a fixed
+       6 mW per SRAM, so the saving would not show.
+     - serious
+     - No chip-select change. The RTL patch holds the clip alone.
+     - ``lp/lp.mk`` checks that the patch changes the demapper alone;
+       ``make lp-proof`` covers the whole patch.
+   * - L3
+     - An sdlclkp_4 takes 0.34 to 0.63 ns from ``CLK`` to ``GCLK`` at ss.
+       Hung below the tree's sinks, its registers arrive that much late,
+       which costs setup from gated to ungated registers and hold the
+       other way, shift links included; balanced at the registers, its
+       enable loses the same time.
+     - serious
+     - The tree is balanced at the registers through the gates. Every
+       inferred enable is checked after synthesis against a budget of the
+       gate's early clock (0.63 ns), and a bank that misses keeps its
+       multiplexer in a second pass. Hold in shift mode is repaired with
+       ``scan_en`` free.
+     - ``lp/gate_budget.tcl`` (least margin 5.43 ns) and
+       ``make lp-gate-budget-test``; ``make lp-gating-report``; sign-off
+       slack in both modes at every corner (run record 061).
+   * - L4
+     - The clock figures of the plan were release 1.0's and came from the
+       placed database with estimated wires, where sign-off reads 0.248
+       ns of spread for 0.081.
+     - serious
+     - Both revisions are measured the same way, on the routed layout with
+       sign-off's parasitics at ss: mean and latest register arrival,
+       gated ones included, SRAM clock pins apart, spread, buffers, levels
+       and wire.
+     - ``make lp-clock-figures`` on the third revision (run record 053) and
+       on the low-power revision (run record 061); sign-off's own mean
+       arrival agrees within 0.4 ps.

@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 # REV=base takes the first revision's routed layout, REV=eco the layout of
-# the timing ECO and REV=meco that of the metal-only change. Each
+# the timing ECO, REV=meco that of the metal-only change and REV=lp the
+# low-power revision's layout. Each
 # revision's views go to a folder of their own.
 REV ?= base
 VIEWS_DIR := $(BUILD)/views/$(REV)
@@ -14,8 +15,11 @@ VIEWS_SDC_func := constraints/eco/rdfe_func_eco.sdc
 else ifeq ($(REV),meco)
 VIEWS_LAYOUT := $(BUILD)/meco/layout/final
 VIEWS_SDC_func := constraints/eco/rdfe_func_eco.sdc
+else ifeq ($(REV),lp)
+VIEWS_LAYOUT := $(BUILD)/lp/pnr/6_final
+VIEWS_SDC_func := constraints/eco/rdfe_func_eco.sdc
 else
-$(error REV is base, eco or meco, not $(REV))
+$(error REV is base, eco, meco or lp, not $(REV))
 endif
 VIEWS_SDC_shift := constraints/rdfe_shift.sdc
 VIEWS_SDC_FILES := constraints/rdfe_common.sdc /opt/signoff/sdc.tcl

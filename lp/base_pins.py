@@ -1,4 +1,4 @@
-"""Write place_pin commands that repeat the signal pins of a DEF."""
+"""Write database commands that repeat the signal pin shapes of a DEF exactly."""
 import argparse
 import re
 import sys
@@ -28,17 +28,29 @@ def main():
         layer = shape.group(1)
         x0, y0, x1, y1 = (int(shape.group(i)) for i in range(2, 6))
         x, y = int(place.group(1)), int(place.group(2))
-        centre_x = (x + (x0 + x1) / 2) / units
-        centre_y = (y + (y0 + y1) / 2) / units
-        width = (x1 - x0) / units
-        height = (y1 - y0) / units
         pin = name.group(1).replace("\\", "")
-        commands.append(f"place_pin -pin_name {{{pin}}} -layer {layer} -location {{{centre_x:.4f} {centre_y:.4f}}} "
-                        f"-pin_size {{{width:.3f} {height:.3f}}} -force_to_die_boundary")
+        commands.append(f"base_pin {{{pin}}} {layer} {x + x0} {y + y0} {x + x1} {y + y1}")
     if not commands:
         sys.exit(f"no signal pin in {args.def_file}")
+    header = f"""set pin_block [ord::get_db_block]
+if {{[$pin_block getDefUnits] != {units}}} {{
+  error "the database counts [$pin_block getDefUnits] units to the micron, the pins' DEF {units}"
+}}
+proc base_pin {{name layer x0 y0 x1 y1}} {{
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {{$bterm eq "NULL"}} {{
+    error "no port $name"
+  }}
+  foreach old [$bterm getBPins] {{
+    odb::dbBPin_destroy $old
+  }}
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus PLACED
+}}
+"""
     with open(args.out, "w") as out:
-        out.write("\n".join(commands) + "\n")
+        out.write(header + "\n".join(commands) + "\n")
     print(f"{len(commands)} signal pins from {args.def_file}")
 
 

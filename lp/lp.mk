@@ -173,3 +173,60 @@ lp-check-scan-test: $(LP_PNR)/6_final.odb lp/tie_test_enable.py
 	  > $(LP_CHECK_DIR)/gate_test/check.out 2>&1
 	grep '^FAULT chain' $(LP_CHECK_DIR)/gate_test/check.out
 	@echo "the shift check rejects the netlist with one gate's test enable tied low"
+
+# HELD FLOORPLAN
+# The frozen check of sign-off holds ports, pins, pin order, outline and the
+# met5 straps against the base. These hold the rest: the floorplan and scan
+# check on this revision's DEFs (utilization reported, as the outline is the
+# base's), the grid below met5 against the base's final DEF, and the spare
+# plan's count, bins and bound.
+LP_CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  --lef $(FLOW_DIR)/sram.lef --floorplan $(LP_PNR)/1_floorplan.def --flow flow --held-outline
+LP_CHECK_SPARES = python3 scripts/check_spares.py --plan $(LP_PNR)/3_spares.txt \
+  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(FLOW_DIR)/sram.lef \
+  --modules $(SPARE_MODULES) --bound $(SPARE_BOUND_UM)
+
+.PHONY: lp-checks lp-check-floorplan lp-check-floorplan-test lp-check-grid lp-check-grid-test lp-check-spares \
+  lp-check-spares-test
+
+lp-checks: lp-check-floorplan lp-check-floorplan-test lp-check-grid lp-check-grid-test lp-check-spares \
+  lp-check-spares-test lp-check-scan lp-check-scan-test
+
+lp-check-floorplan: $(LP_PNR)/3_place.odb
+	$(LP_CHECK_FLOORPLAN) --placed $(LP_PNR)/3_place.def > $(LP_CHECK_DIR)/floorplan.txt || { cat $(LP_CHECK_DIR)/floorplan.txt; exit 1; }
+	grep -E '^NOTE|passed' $(LP_CHECK_DIR)/floorplan.txt
+
+lp-check-floorplan-test: $(LP_PNR)/3_place.odb
+	mkdir -p $(LP_CHECK_DIR)
+	sed -E '/u_sram_b0_even[./]u_macro /s/\) N /) S /' $(LP_PNR)/3_place.def > $(LP_CHECK_DIR)/turned_macro.def
+	! cmp -s $(LP_PNR)/3_place.def $(LP_CHECK_DIR)/turned_macro.def
+	! $(LP_CHECK_FLOORPLAN) --placed $(LP_CHECK_DIR)/turned_macro.def > $(LP_CHECK_DIR)/turned_macro.out 2>&1
+	grep -q 'orientation' $(LP_CHECK_DIR)/turned_macro.out
+	@echo "lp-check-floorplan rejects the turned macro"
+
+lp-check-grid: $(LP_PNR)/6_final.odb
+	$(COMPARE_GRID) $(FLOW_DIR)/6_final.def $(LP_PNR)/6_final.def
+
+lp-check-grid-test: $(LP_PNR)/6_final.odb
+	mkdir -p $(LP_CHECK_DIR)
+	python3 scripts/compare_grid.py --net VPWR --net VGND --shift-strap met4 $(LP_PNR)/6_final.def $(LP_CHECK_DIR)/shifted_strap.def
+	! $(COMPARE_GRID) $(FLOW_DIR)/6_final.def $(LP_CHECK_DIR)/shifted_strap.def > $(LP_CHECK_DIR)/shifted_strap.out 2>&1
+	grep -q '^DIFFERS V[A-Z]* met4' $(LP_CHECK_DIR)/shifted_strap.out
+	@echo "lp-check-grid rejects the shifted strap"
+
+lp-check-spares: $(LP_PNR)/6_final.odb
+	$(LP_CHECK_SPARES) --def $(LP_PNR)/6_final.def --netlist $(LP_PNR)/6_final.v --map $(LP_PNR)/spare_map.csv \
+	  > $(LP_CHECK_DIR)/spares.txt || { cat $(LP_CHECK_DIR)/spares.txt; exit 1; }
+	grep -E '^(SPARES|FAIL)|largest' $(LP_CHECK_DIR)/spares.txt
+	sed -n '2,3p;5p' $(FLOW_DIR)/3_spares.txt > $(LP_CHECK_DIR)/base_plan.txt
+	sed -n '2,3p;5p' $(LP_PNR)/3_spares.txt | diff $(LP_CHECK_DIR)/base_plan.txt -
+
+lp-check-spares-test: $(LP_PNR)/6_final.odb
+	mkdir -p $(LP_CHECK_DIR)
+	$(LP_CHECK_SPARES) --def $(LP_PNR)/6_final.def --netlist $(LP_PNR)/6_final.v --make-fault move \
+	  --make-fault-out $(LP_CHECK_DIR)/spare_moved.def
+	! $(LP_CHECK_SPARES) --def $(LP_CHECK_DIR)/spare_moved.def --netlist $(LP_PNR)/6_final.v > $(LP_CHECK_DIR)/spare_moved.out 2>&1
+	grep -q '^FAIL  every spare within' $(LP_CHECK_DIR)/spare_moved.out
+	@echo "lp-check-spares rejects the moved spare"
+
+include lp/proof.mk
