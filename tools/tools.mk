@@ -3,8 +3,6 @@ SYNTH_RUN := gatesyn
 PNR_RUN := laypnr -no_init -no_splash -threads $(THREADS) -exit
 # The same with a thread count of its own, for a stage that pins it
 pnr_run_threads = laypnr -no_init -no_splash -threads $(1) -exit
-# Sizing and buffering settings of the low-power layout, read at its scan stage
-LP_PNR_SETTINGS := tools/lp_pnr_settings.tcl
 SIM_RUN := poppy sim --threads $(THREADS) --build-threads $(THREADS)
 EQ_RUN := eqcheck
 
