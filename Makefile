@@ -35,12 +35,13 @@ early: $(BUILD)/pnr/3_place.odb
 	signoff run signoff/rdfe.toml --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early
 
 # SIGN-OFF
-# The three revisions from the sources: the first to GDS, the ECO rounds of
+# The four revisions from the sources: the first to GDS, the ECO rounds of
 # the second and its GDS, the metal-only stage of the third with its
-# patched sources, cases and synthesis, the project's own checks and the
-# hand-off views of each, then one whole sign-off run for each revision,
-# one after the other.
-signoff: final eco meco meco-synth meco-cases $(BUILD)/pnr/rdfe_power.toml
+# patched sources, cases and synthesis, the low-power layout, the project's
+# own checks and the hand-off views of each, then one whole sign-off run
+# for each revision, one after the other, and the clock and gating figures
+# of the third and low-power revisions.
+signoff: final eco meco meco-synth meco-cases lp-synth lp-final $(BUILD)/pnr/rdfe_power.toml
 	$(MAKE) clock-report
 	$(MAKE) check-floorplan check-floorplan-test
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/pnr/6_final.v
@@ -56,9 +57,15 @@ signoff: final eco meco meco-synth meco-cases $(BUILD)/pnr/rdfe_power.toml
 	$(MAKE) views views-readback REV=base
 	$(MAKE) views views-readback REV=eco
 	$(MAKE) views views-readback REV=meco
+	$(MAKE) lp-gate-budget-test lp-checks lp-gating-report-test
+	$(MAKE) -j2 lp-proof THREADS=4
+	$(MAKE) -j2 lp-proof-test THREADS=4
+	$(MAKE) views views-readback REV=lp
 	signoff run signoff/rdfe.toml --out $(BUILD)/signoff/rdfe
 	signoff run signoff/rdfe_eco.toml --out $(BUILD)/signoff/rdfe_eco
 	signoff run signoff/rdfe_meco.toml --out $(BUILD)/signoff/rdfe_meco
+	signoff run signoff/rdfe_lp.toml --out $(BUILD)/signoff/rdfe_lp
+	$(MAKE) lp-figures
 
 # POWER FEED POINTS
 # The sign-off configuration includes the feed points of the current

@@ -370,7 +370,7 @@ four serious faults were found. Runs are those of the run records.
        ``scan_en`` free.
      - ``lp/gate_budget.tcl`` (least margin 5.43 ns) and
        ``make lp-gate-budget-test``; ``make lp-gating-report``; sign-off
-       slack in both modes at every corner (run record 061).
+       slack in both modes at every corner (run record 062).
    * - L4
      - The clock figures of the plan were release 1.0's and came from the
        placed database with estimated wires, where sign-off reads 0.248
@@ -381,5 +381,5 @@ four serious faults were found. Runs are those of the run records.
        gated ones included, SRAM clock pins apart, spread, buffers, levels
        and wire.
      - ``make lp-clock-figures`` on the third revision (run record 053) and
-       on the low-power revision (run record 061); sign-off's own mean
+       on the low-power revision (run record 062); sign-off's own mean
        arrival agrees within 0.4 ps.

@@ -108,7 +108,7 @@ $(LP_PNR)/base_pins.tcl: $(FLOW_DIR)/1_floorplan.odb lp/base_pins.py
 LP_FLOORPLAN_INPUTS := $(LP_SYNTH)/rdfe.v $(LP_SDC_FILES) $(FLOW_DIR)/sram.lef $(SRAM_LIB) $(FLOW_DIR)/1_floorplan.txt \
   $(LP_PNR)/base_pins.tcl flow/common.tcl flow/spare_pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/check_macros.tcl
 LP_PLACE_INPUTS := $(LP_PNR)/1_floorplan.odb $(LP_SDC_FILES) flow/common.tcl flow/spare_pins.tcl flow/scan.tcl \
-  flow/scan_swap.tcl flow/scan_stitch.tcl lp/scan.tcl lp/scan_gates.tcl $(LP_PNR_SETTINGS) flow/place.tcl flow/spares.tcl flow/check_macros.tcl
+  flow/scan_swap.tcl flow/scan_stitch.tcl lp/scan.tcl lp/scan_gates.tcl flow/place.tcl flow/spares.tcl flow/check_macros.tcl
 LP_CTS_INPUTS := $(LP_PNR)/3_place.odb $(LP_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl flow/corners.tcl \
   lp/cts.tcl
 LP_ROUTE_INPUTS := $(LP_PNR)/4_cts.odb $(LP_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl flow/corners.tcl \
@@ -126,7 +126,7 @@ $(LP_PNR)/3_place.sum: $(LP_PLACE_INPUTS) flow-sums
 	$(call content_sum,$(LP_PLACE_INPUTS))
 
 $(LP_PNR)/3_place.odb: $(LP_PNR)/3_place.sum
-	$(call lp_stage,lp/scan.tcl,PNR_SETTINGS=$(LP_PNR_SETTINGS),2_scan)
+	$(call lp_stage,lp/scan.tcl,,2_scan)
 	$(call lp_stage,flow/place.tcl,,3_place)
 
 $(LP_PNR)/4_cts.sum: $(LP_CTS_INPUTS) flow-sums
@@ -230,3 +230,24 @@ lp-check-spares-test: $(LP_PNR)/6_final.odb
 	@echo "lp-check-spares rejects the moved spare"
 
 include lp/proof.mk
+
+# TESTBENCH ON THE LOW-POWER SOURCES
+# The bench reads the third revision's patched cases, so those are built first.
+.PHONY: lp-bench lp-figures
+
+lp-bench: lp-src meco-cases
+	signoff run signoff/rdfe_lp.toml -j $(THREADS) --only design,bench --out $(LP_DIR)/signoff_bench
+
+# CLOCK AND GATING FIGURES OF BOTH REVISIONS
+# Each from the routed layout with the slow parasitics of its own whole
+# sign-off run, as make signoff leaves them, and the gated shares of the
+# final netlists.
+lp-figures:
+	$(MAKE) lp-clock-figures LP_FIG_DEF=$(MECO_LAYOUT)/final.def \
+	  LP_FIG_SPEF=$(BUILD)/signoff/rdfe_meco/parasitics/ss_100C_1v60.spef LP_FIG_OUT=$(LP_DIR)/clocks/meco
+	$(MAKE) lp-clock-figures LP_FIG_DEF=$(LP_PNR)/6_final.def \
+	  LP_FIG_SPEF=$(BUILD)/signoff/rdfe_lp/parasitics/ss_100C_1v60.spef LP_FIG_OUT=$(LP_DIR)/clocks/lp
+	$(MAKE) lp-gating-report LP_GATING_NETLIST=$(LP_PNR)/6_final.v LP_GATING_REASONS=lp/ungated_lp.csv \
+	  LP_GATING_OUT=$(LP_DIR)/gating/lp
+	$(MAKE) lp-gating-report LP_GATING_OUT=$(LP_DIR)/gating/meco
+	$(MAKE) lp-clock-figures-test

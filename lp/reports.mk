@@ -2,9 +2,9 @@
 # Arrivals on a routed layout with sign-off's slow parasitics, as sign-off
 # times it. The defaults are the third revision, the baseline of rdfe_lp.
 LP_FIG_DEF ?= $(BUILD)/meco/layout/final.def
-LP_FIG_SPEF ?= $(BUILD)/lp/baseline/signoff/parasitics/ss_100C_1v60.spef
+LP_FIG_SPEF ?= $(BUILD)/signoff/rdfe_meco/parasitics/ss_100C_1v60.spef
 LP_FIG_SDC ?= constraints/eco/rdfe_func_eco.sdc
-LP_FIG_OUT ?= $(BUILD)/lp/baseline/clocks
+LP_FIG_OUT ?= $(BUILD)/lp/clocks/meco
 LP_FIG_SRAM_LEF ?= $(BUILD)/pnr/sram.lef
 
 .PHONY: lp-clock-figures lp-clock-figures-test lp-gating-report lp-gating-report-test
@@ -47,7 +47,7 @@ lp-clock-figures-test:
 # fails, which is how a new netlist's banks are first listed.
 LP_GATING_NETLIST ?= $(BUILD)/meco/layout/final.v
 LP_GATING_REASONS ?= lp/ungated_third_revision.csv
-LP_GATING_OUT ?= $(BUILD)/lp/baseline/gating
+LP_GATING_OUT ?= $(BUILD)/lp/gating/meco
 GATING_REPORT = python3 scripts/gating_report.py --liberty $(SC_LIB_SLOW)
 
 lp-gating-report:

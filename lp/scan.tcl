@@ -1,12 +1,6 @@
 source flow/common.tcl
 
 read_db $out/1_floorplan.odb
-
-# Settings of the layout tool that steer sizing and buffering, kept in the
-# database for every later stage
-if {[info exists ::env(PNR_SETTINGS)]} {
-  source $::env(PNR_SETTINGS)
-}
 read_constraints $::env(FLOW_SDC)
 set_parasitics
 set_routing_layers -signal met1-met4 -clock met3-met4
