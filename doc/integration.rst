@@ -167,6 +167,12 @@ slack inside the block (``llr_data[6]``), where the second revision kept
 4.03 ns on its worst LLR port (run record 048, own timing). The other 21
 LLR outputs keep their registers and move by 0.32 ns or less.
 
+Every output of the low-power revision, the LLRs included, is driven from a
+register with its port buffer, as in the first and second revisions. Its
+views (``make views REV=lp``) carry its own clock arrival, so the chip
+times it with those views and not with the third revision's, although the
+function at the pins is the same.
+
 In scan shift all ports have 50% of 40 ns, which is 20.000 ns. The byte
 offsets ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` are not read inside
 the block, because the registers are 32-bit words.

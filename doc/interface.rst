@@ -47,7 +47,7 @@ Port                          Dir   Width  Clock      Function
 
 Every output is driven from a register, except that in the third revision
 bit 0 of each LLR field passes the clip after its register (*Samples and
-LLRs*). ``scan_out`` reads 0 in the RTL and
+LLRs*). In the low-power revision every output is registered again. ``scan_out`` reads 0 in the RTL and
 is connected once the chains are stitched. In ``func`` mode ``scan_en`` and
 ``test_mode`` must be 0.
 
@@ -67,8 +67,8 @@ edge t+16, so it is seen at edge t+17.
 
 Each LLR field is a two's-complement 6-bit number. The FEC decoder sees
 -32 to +31 from the first and second revisions, where -32 stands for every
-``x >> 7`` at or below -32, and -31 to +31 from the third, which never sends
-``6'b100000`` (specification, *Demapper*). A decoder that must work with
+``x >> 7`` at or below -32, and -31 to +31 from the third and low-power
+revisions, which never send ``6'b100000`` (specification, *Demapper*). A decoder that must work with
 all three can treat -32 as -31, since that is what the third revision sends
 for the same soft value. In QPSK, bits 23:12 are 0 in every revision.
 
@@ -79,6 +79,8 @@ the clip is made there in metal. Those four bits can change more than once
 in a cycle after a ``clk`` edge and are valid at the next edge. The chip
 must time them with the third revision's views, which carry the clip's
 delay. Its figures are in the integration notes, section *Port budgets*.
+The low-power revision loads the clipped code into the registers, so all
+24 bits and ``llr_valid`` come straight from registers there.
 
 Reset timing
 ------------

@@ -405,12 +405,13 @@ Revision                    LLR range       Code ``6'b100000``
 First (80 MHz)              -32 to +31      sent for ``x >> 7`` <= -32
 Second (83.2 MHz)           -32 to +31      sent for ``x >> 7`` <= -32
 Third (83.2 MHz, metal)     -31 to +31      never sent
+Low-power (83.2 MHz)        -31 to +31      never sent
 ==========================  ==============  ===============================
 
 The third revision clips symmetrically. With -32 allowed, a bit-1 decision
 can carry one step more confidence than any bit-0 decision, and a soft
 decoder that takes LLR magnitudes as given weighs the two bit values
-unequally. Every other behaviour of the three revisions is the same.
+unequally. Every other behaviour of the four revisions is the same.
 
 In the third revision the LLR registers load exactly what they load in the
 first two, -32 included, and the clip acts on their outputs. For each field
@@ -429,6 +430,13 @@ therefore combinational after their registers, while the other 20 bits and
 register bits, a bit-0 output can change more than once within a cycle
 after a ``clk`` edge, and it is valid at the next ``clk`` edge, as the port
 budgets assume for every output.
+
+The low-power revision clips before the registers instead: the saturation
+gives ``6'b100001`` for every ``x >> 7`` at or below -31, so the registers
+load the clipped code and every LLR output comes straight from a register,
+as in the first two revisions. At every ``clk`` edge its outputs equal the
+third revision's, because the register has one load enable and its reset
+value, zero, is left unchanged by the clip.
 
 ===========  ================  ===================================
 Bits         QPSK              16QAM

@@ -251,3 +251,16 @@ lp-figures:
 	  LP_GATING_OUT=$(LP_DIR)/gating/lp
 	$(MAKE) lp-gating-report LP_GATING_OUT=$(LP_DIR)/gating/meco
 	$(MAKE) lp-clock-figures-test
+
+# PICTURE
+# The low-power layout without wires, coloured as the README's picture of
+# the second revision.
+.PHONY: lp-picture
+
+$(LP_PNR)/overview.png: $(LP_PNR)/6_final.odb flow/overview_image.py
+	klayout -zz -r flow/overview_image.py -rd lefs="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/sram.lef" \
+	  -rd def=$(LP_PNR)/6_final.def -rd out=$@ > $(LP_PNR)/overview.log 2>&1 || { tail -5 $(LP_PNR)/overview.log; exit 1; }
+	test -s $@
+
+lp-picture: $(LP_PNR)/overview.png
+	convert $< -resize 760x -colors 32 doc/img/rdfe_lp_overview.png

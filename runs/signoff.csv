@@ -27,6 +27,20 @@ rdfe_eco,setup_slack_ns,0.037509
 rdfe_eco,synth_cells,44610
 rdfe_eco,timed_endpoints,29054
 rdfe_eco,wire_length_um,2.68249e+06
+rdfe_lp,bench_cycles_per_symbol,8
+rdfe_lp,cell_area_um2,583173
+rdfe_lp,core_area_um2,4.22148e+06
+rdfe_lp,die_area_um2,4.31469e+06
+rdfe_lp,excepted_endpoints,5258
+rdfe_lp,exceptions,8
+rdfe_lp,hold_slack_ns,0.073832
+rdfe_lp,max_delays_ns,76.057
+rdfe_lp,period_ns,12.019
+rdfe_lp,power_mw,122.237
+rdfe_lp,setup_slack_ns,0.461355
+rdfe_lp,synth_cells,43944
+rdfe_lp,timed_endpoints,29282
+rdfe_lp,wire_length_um,2.73762e+06
 rdfe_meco,bench_cycles_per_symbol,8
 rdfe_meco,cell_area_um2,578459
 rdfe_meco,core_area_um2,4.22148e+06

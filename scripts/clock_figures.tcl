@@ -108,6 +108,7 @@ proc walk_tree {clock port} {
   set ::tree_registers($clock) {}
   set ::tree_srams($clock) {}
   set ::tree_gates($clock) {}
+  set ::tree_diodes($clock) 0
   set queue [list [list [$bterm getNet] 0]]
   while {[llength $queue]} {
     set queue [lassign $queue item]
@@ -122,6 +123,11 @@ proc walk_tree {clock port} {
       set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
       if {[[$inst getMaster] isBlock]} {
         lappend ::tree_srams($clock) [list $pin_name $level]
+        continue
+      }
+      # Antenna diodes that routing put on a clock net are loads only
+      if {[string match sky130_fd_sc_hd__diode_* $master]} {
+        incr ::tree_diodes($clock)
         continue
       }
       set cell [lib_cell $master]
@@ -268,6 +274,7 @@ foreach {clock port} $clock_ports {
   }
   figure ${prefix}_buffers $buffers %d
   figure ${prefix}_inverters $inverters %d
+  figure ${prefix}_antenna_diodes $::tree_diodes($clock) %d
   foreach master [lsort -unique $::tree_cells($clock)] {
     figure ${prefix}_cells_[string map {sky130_fd_sc_hd__ {}} $master] [llength [lsearch -all $::tree_cells($clock) $master]] %d
   }
