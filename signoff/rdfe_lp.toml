@@ -21,6 +21,29 @@ max = 12.0193
 figure = "period_axi_aclk_ns"
 max = 24.0385
 
+# TARGETS AGAINST THE THIRD REVISION
+# Measured on the third revision's routed layout with sign-off's parasitics
+# at ss (run 053): 125.41 mW on the workload, 73.64 mW of it in the macros,
+# so 51.78 mW of logic; mean core register arrival 2.449 ns; spread of the
+# core register arrivals 0.356 ns. Logic power 15% lower is 44.01 mW, which
+# with the same macro power is 117.65 mW in all. Setup margin is 1% of the
+# period.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.120
+
+[[goal]]
+figure = "power_mw"
+max = 117.65
+
+[[goal]]
+figure = "clock_arrival_core_clk_func_ss_100C_1v60_ns"
+max = 2.149
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.356
+
 [frozen]
 start = "build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
