@@ -458,3 +458,164 @@ A stage fails on any of these:
 pin edges, macro orientations, the eight chains and their clocks, and the
 signal layers). ``make check-floorplan-test`` turns one macro in a copy of the
 placed layout and expects the check to reject it.
+
+Low-power revision
+------------------
+
+The low-power revision (``rdfe_lp``) is a new layout of the 83.2 MHz block
+with the third revision's function, in the base's footprint. Its netlist
+has clock gates from synthesis, and its tree is balanced at the registers
+through them. The stages are the base's (``flow/``) but for the scan
+stage, which connects the inferred gates, and the clock-tree stage
+(``lp/scan.tcl``, ``lp/cts.tcl``); ``lp/lp.mk`` runs them in
+``build/lp/pnr``.
+
+Held floorplan
+~~~~~~~~~~~~~~
+
+The floorplan stage takes the base's die height instead of sizing the core
+from the netlist, so die, core, rows, macro field, halos, mouth blockages,
+taps and grid come out as in the base. The pins are not placed again: each
+signal pin gets the base's shape, copied from its floorplan DEF to the
+database unit (``lp/base_pins.py``). A first copy through the pin placer
+rounded 251 shapes by 5 nm, which the frozen check found.
+
+=============================  ================================================
+Held item                      Check
+=============================  ================================================
+Ports, pin shapes, pin order,  sign-off ``frozen`` against the base's final DEF
+outline, met5 straps
+Grid below met5                ``make lp-check-grid``, every supply shape on
+                               met1 to met4 and every via equal to the base's;
+                               a copy with one met4 strap moved fails
+Macro field, halos, pins per   ``make lp-check-floorplan``, the floorplan and
+edge, scan architecture        scan check of the base; a copy with one SRAM
+                               turned fails
+Spare-cell plan                ``make lp-check-spares``: 84 modules in the same
+                               12 x 6 bins with the same cells, every register
+                               within 300 um of each type (largest 274.1 um);
+                               a copy with one spare moved fails
+=============================  ================================================
+
+The floorplan check reports 45.93% utilization at the floorplan, against the
+base's 46.0%, since the core is held. The spare modules stand where this
+revision's registers lie in each bin, so their places differ from the
+base's, while their count, cells, bins and bound are the base's.
+
+Clock gating
+~~~~~~~~~~~~
+
+Synthesis gives every bank of four or more registers under one load
+enable an ``sdlclkp_4`` with its own enable, beside the 35 gates of the RTL.
+It ties the test enable of the gates it adds low, and the scan stage
+connects them to ``scan_en``, so every register is clocked in shift. The
+synthesis constraints time the reset pins as inputs at their 50% budget
+in place of the crossing bound of the sign-off constraints, which is the
+tighter constraint; under that bound no enable behind a clear was gated.
+
+The tree is balanced at the registers, so a gate's clock pin arrives
+early by the gate's own delay, 0.34 to 0.63 ns at ss. After synthesis each
+inferred enable is timed with its gate's clock 0.63 ns early
+(``lp/gate_budget.tcl``); the banks of a gate that misses would keep their
+multiplexers in a second pass. No enable misses: the least margin is
+5.43 ns. ``make lp-gate-budget-test`` shows the check listing misses at a
+budget of a whole period.
+
+Gated share of the registers, from the final netlists (``make
+lp-gating-report``; third revision from run 053, low-power from run 062):
+
+=======================  =========  =========  ============  ============
+Unit                     Clock      Registers  Third         Low-power
+=======================  =========  =========  ============  ============
+``u_weight_estimator``   core_clk   2103       49.4%         54.6%
+``u_dfe``                core_clk   1443       53.2%         81.6%
+``u_sample_reader``      core_clk   624        30.8%         45.2%
+``u_sample_writer``      core_clk   471        0.0%          94.3%
+``u_finger_engine``      core_clk   422        37.0%         39.3%
+``u_tx_pipe``            core_clk   130        0.0%          0.0%
+``u_lock_detector``      core_clk   35         0.0%          91.4%
+``u_demapper``           core_clk   26         0.0%          96.2%
+``u_axi_regs``           axi_clk    451        75.8%         75.8%
+All                      core_clk   5256       41.0%         62.3%
+All                      axi_clk    453        75.5%         75.5%
+=======================  =========  =========  ============  ============
+
+114 gates were added, on 1,410 registers. The registers left ungated mostly
+load every cycle, such as the transmit pipe and the arithmetic stages. Four
+banks of four or more that hold under an enable stay ungated, all in the
+register file (73 registers): their enables read handshake registers that
+the AXI reset clears through the test-mode bypass of its synchronizer, and
+synthesis then counts them among its small sets (``lp/ungated_lp.csv``).
+The report fails on any such bank without a reason.
+
+Clock tree
+~~~~~~~~~~
+
+The core tree is the tree builder's, balanced at the registers through the
+149 gates, with clusters of up to 30 sinks within 200 um. The nets of its
+first three levels below ``clk`` take a non-default rule of double width and
+double spacing on met3 and met4. The AXI tree and its balance stages are as
+in the base. After the functional repair, hold is repaired once more in
+shift mode with ``scan_en`` free, so that shift links between gated and
+ungated flops are seen.
+
+The plan was a trunk of large buffers from ``clk`` to taps in each band,
+with the builder below the taps. Built so, with the taps' nets handed to the
+builder, each tap's tree took the registers behind its gates as its own
+sinks and came out with 1.1 to 3.5 ns of spread at the placement estimate;
+building the gated branches first left 1.3 ns. A tree built level by level
+by our own script, with each gate copied beside each group of its
+registers and inverter levels above (run 055), reached 2.794 ns of mean
+arrival, 0.649 ns of skew and 13.4 mW of clock power, and its trunk inputs
+broke the slew limit. Those trials are in run record 054. The builder alone
+gave the lowest mean arrival and skew and is used.
+
+Clock figures on the routed layouts with sign-off's parasitics at ss,
+late arrivals with the constraints' derates (``make lp-figures``; sign-off
+takes the midpoint of early and late, given in brackets):
+
+============================  ======================  ======================
+Figure                        Third (run 053)         Low-power (run 062)
+============================  ======================  ======================
+Core registers, mean          2.571 (2.449) ns        2.811 (2.677) ns
+Core registers, latest        2.712 ns                2.986 ns
+Core registers, spread        0.374 (0.356) ns        0.445 (0.424) ns
+SRAM clock pins, mean         2.413 ns                2.779 ns
+Core gate clock pins, mean    1.756 ns (34 gates)     2.071 ns (148 gates)
+AXI registers, mean           2.618 ns                2.982 ns
+Clock buffers and inverters   824                     1007
+Levels, port to register      12                      13
+Clock wire                    126,648 um              166,909 um
+============================  ======================  ======================
+
+A gate sits in the path of 62% of the core registers, and the tree puts
+the others level with them, so every register pays about a gate's delay.
+The mean arrival rose by 0.23 ns and the spread by 0.07 ns, against the aims
+of 0.3 ns less and no more. Setup at ss gained 0.427 ns (+0.461 ns against
++0.034 ns) and hold at ff stays met (+0.074 ns), in both modes.
+
+Power
+~~~~~
+
+Sign-off's power on the locked workload (runs 053 and 062):
+
+=======================  ==============  ==============
+Part (mW)                Third           Low-power
+=======================  ==============  ==============
+All                      125.41          122.24
+Macros                   73.64           73.64
+Logic (all less macros)  51.78           48.60
+Clock network            9.29            9.08
+Sequential               14.63           11.40
+Combinational            27.86           28.11
+Leakage                  0.076           0.076
+=======================  ==============  ==============
+
+Logic power fell by 6.1%, against the aim of 15%. The gates took 3.2 mW off
+the registers. By instance, 14.1 mW is in the 15,059 repeaters that
+timing repair puts on data nets. Traced back to their drivers, the largest
+groups serve the transmit pipe, whose data cross the die from ``tx_in`` to
+``tx_out`` (1.9 mW in run 054), the finger engine's on-time samples and the
+sample writer's frame stage; gates do not reach that power. The layout tool's settings that
+weigh power against area and period moved logic power by less than a
+small change of the layout does (``tools/README.rst``).

@@ -5,7 +5,7 @@ Runs
 a number of its own, and each such run has a short record beside it. A run
 folded into another run's record says so in its note. ``signoff.csv`` holds
 the figures of the last whole sign-off run of each revision (``rdfe``,
-``rdfe_eco`` and ``rdfe_meco``), which the sign-off command compares later
+``rdfe_eco``, ``rdfe_meco`` and ``rdfe_lp``), which the sign-off command compares later
 runs against.
 
 Columns of ``runs.csv``:

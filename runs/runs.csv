@@ -51,3 +51,13 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 050,859592c,signoff,6,44610,0.240,0.000,0.086,0,0,4314688,50.8,release 1.3 rebuilt: make signoff from a clean checkout (122 min); rdfe PASS 31; rdfe_eco PASS 32; rdfe_meco PASS 33; layouts equal release 1.2 and run 048
 051,859592c,signoff,6,44610,0.240,0.000,0.086,0,0,4314688,50.8,--release on the first revision; SIGNOFF PASS (31 passed); folded into record 050
 052,859592c,signoff,6,44610,0.038,0.000,0.086,0,0,4314688,50.9,--release on the second revision; SIGNOFF PASS (32 passed); folded into record 050
+053,bf9a327,signoff,6,44610,,,,,,4314688,50.9,third revision's layout rebuilt; sign-off power and clocks with --only: 125.41 mW (51.78 mW of logic); clock figures and gated shares measured as the low-power revision's baseline
+054,a9f6db6,signoff,6,43944,0.396,0.000,0.070,1,0,4314688,51.0,low-power first layout: 114 inferred gates; builder's tree with clusters of 30 within 200 um and the trunk rule; --only slack clocks power electrical pass; 122.01 mW (48.38 mW of logic); mean core arrival 2.661 ns; skew 0.446 ns
+055,6e51220,signoff,6,43944,0.252,0.000,0.074,2,0,4314688,51.2,low-power with the core tree built level by level (gate copies; inverter levels; trunk rule) and power recovery; 126.11 mW (52.47 mW of logic; 13.37 mW clock); mean arrival 2.794 ns; skew 0.649 ns; electrical fails (21 trunk inputs over 0.5 ns slew)
+056,ee2fd67,signoff,6,43944,,,,,,4314688,,layout of 054 with the layout tool's spend_slack setting (scratch folder); --only power: 121.16 mW (47.52 mW of logic); folded into record 054
+057,ee2fd67,signoff,6,43944,,,,,,4314688,,the same with area_per_power 1 in place of spend_slack; --only power: 122.12 mW (48.48 mW of logic); folded into record 054
+058,ee2fd67,signoff,6,43944,,,,,,4314688,,the same with spend_slack and placement without timing drive; --only power: 122.12 mW (48.48 mW of logic); 6176 repeaters from placement against 17212; folded into record 054
+059,ee2fd67,signoff,6,43944,,,,,,4314688,,the same with spend_slack and area_per_period 0.5; --only power: 123.25 mW (49.62 mW of logic); folded into record 054
+060,ee2fd67,signoff,6,43944,0.202,0.000,0.072,2,0,4314688,50.8,whole sign-off of the layout of run 056; SIGNOFF FAIL on frozen pins alone (251 pin shapes rounded by 5 nm by the pin placer) and on record; mean arrival 3.046 ns; skew 0.484 ns
+061,53f39c5,signoff,6,43944,0.232,0.000,0.072,0,0,4314688,50.9,pins copied exactly; spend_slack kept; --only slack clocks power electrical pass; 122.72 mW (49.07 mW of logic); mean arrival 2.959 ns; skew 0.448 ns
+062,b3ec776,signoff,6,43944,0.461,0.000,0.074,0,0,4314688,51.0,low-power revision whole sign-off with --record; SIGNOFF PASS (32 passed); 122.24 mW (48.60 mW of logic); mean arrival 2.677 ns; skew 0.423 ns; setting of 056 withdrawn

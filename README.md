@@ -10,7 +10,9 @@ AXI4-Lite slave holds the configuration. The block is one flat sky130hd
 layout with eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros, at 80 MHz in the
 first revision and 83.2 MHz in the second. The third revision is the second
 with its LLRs clipped symmetrically to -31..+31, a change made in metal
-alone through the spare cells.
+alone through the spare cells. The low-power revision is a new layout of
+the third revision's function at 83.2 MHz, in the same footprint, with
+clock gates added by synthesis.
 
 ![Layout of the second revision without wires](doc/img/rdfe_overview.png)
 
@@ -21,6 +23,86 @@ sample writer (purple) along the south edge and beside the SRAMs. Pins are
 yellow. Cells between registers are coloured by the unit of most of their
 neighbours. Each black square is one of the 84 modules of tied-off spare
 cells, drawn larger than it is (a module is 28.5 x 5.4 um).
+
+## Release 2.0 (in progress)
+
+Release 2.0 is the low-power revision (`rdfe_lp`): a new full-layer layout
+of the 83.2 MHz block with the third revision's function, in the base's
+outline, pins, macro field, power grid, spare-cell plan and scan
+architecture. It aims at less logic power, a clock tree to a plan and more
+setup margin. Run 062 (commit `b3ec776`) gives `SIGNOFF PASS` with 32
+checks on `signoff/rdfe_lp.toml`, whose periods are tightened to 12.019 and
+24.038 ns. Setup margin is met; logic power, mean insertion and spread
+miss their targets, and the tree is the builder's rather than the planned
+trunk. Those four items stand in `signoff/pending` with their figures and
+causes, and the release is not made yet.
+
+![Layout of the low-power revision without wires](doc/img/rdfe_lp_overview.png)
+
+How it is built (`doc/floorplan.rst`, section Low-power revision):
+
+- Sources: the frozen RTL with the clip before the LLR registers
+  (`lp/rtl.patch`, the demapper alone), so every output is registered again,
+  and the third revision's locked bench and case patches; `make lp-src`
+  makes the copies in `build/lp/src`, and `design_lp.json` names them.
+- Proof (`lp/proof/README.rst`): the gated netlist equals the frozen RTL with
+  the map on its LLR register's next state, in one paired job and one from
+  both resets (`make lp-proof`, exit 0 after 283 s and 48 s). Two demapper
+  jobs tie that reference to the frozen demapper with the map after its
+  register. Three wrong clippings are rejected, the third revision's
+  output-side form among them (`make lp-proof-test`).
+- Clock gating: synthesis adds 114 `sdlclkp_4` gates on 1,410 registers
+  beside the RTL's 35, with their test enable on `scan_en`. Each inferred
+  enable is checked against the gate's early clock of 0.63 ns (least
+  margin 5.43 ns; `make lp-gate-budget-test`). `make lp-gating-report`
+  gives the gated share by unit and fails on an ungated bank of four or
+  more without a reason; four AXI banks (73 registers) are listed.
+- Layout: the base's die height and exact pin shapes, the base's floorplan,
+  grid and spare stages. The sign-off frozen check holds ports, pins, pin
+  order, outline and met5 against the base, and `make lp-checks` the grid
+  below met5, the macro field, the spare plan and the scan shift of the gated
+  netlist, each with its failing case (one gate's test enable tied low
+  fails the shift check).
+- Clock tree: the builder's, balanced through the gates, with clusters of
+  30 within 200 um and double width and spacing on its first three levels;
+  hold repaired once more in shift mode with `scan_en` free. The planned
+  trunk and a tree of our own were built and measured worse (run record
+  054).
+- Views: `make views REV=lp` builds them, and the read-back agrees with flat
+  timing within 3.3 ps.
+
+Third revision against the low-power revision. Third-revision figures come
+from run 048 (whole sign-off) and run 053 (power, clocks and slack runs on
+the rebuilt layout of release 1.3); low-power figures from run 062, commit
+`b3ec776`. Arrivals are sign-off's (midpoint of early and late at ss), with
+the late arrival in brackets. Power through the SRAMs rests on their
+typical-only view and is an estimate.
+
+| Figure | Third revision | Run | Low-power revision | Run | Target |
+|---|---|---|---|---|---|
+| Power on the workload | 125.41 mW | 053 | 122.24 mW | 062 | |
+| Logic power (all less macros) | 51.78 mW | 053 | 48.60 mW (-6.1%) | 062 | 44.01 mW or less: missed |
+| Clock network, sequential, combinational | 9.29, 14.63, 27.86 mW | 053 | 9.08, 11.40, 28.11 mW | 062 | |
+| Macros, leakage | 73.64, 0.076 mW | 053 | 73.64, 0.076 mW | 062 | |
+| Gated share, core_clk / axi_clk / all | 41.0 / 75.5 / 43.7% | 053 | 62.3 / 75.5 / 63.4% | 062 | |
+| Clock gates | 35 (RTL) | 053 | 149 (35 RTL, 114 inferred) | 062 | |
+| Clock buffers and inverters | 824 | 053 | 1007 | 062 | |
+| Mean core register arrival | 2.449 (2.571) ns | 053 | 2.677 (2.811) ns | 062 | 2.149 ns or less: missed |
+| Latest core register arrival | 2.583 (2.712) ns | 053 | 2.844 (2.986) ns | 062 | |
+| Spread of core register arrivals | 0.356 (0.374) ns | 053 | 0.424 (0.445) ns | 062 | 0.356 ns or less: missed |
+| Clock wire | 126,648 um | 053 | 166,909 um | 062 | |
+| Setup at ss, func / shift | +0.034 / +9.609 ns | 053 | +0.461 / +11.123 ns | 062 | +0.120 ns: met |
+| Hold at ff, func / shift | +0.086 / +0.086 ns | 053 | +0.074 / +0.074 ns | 062 | passes: met |
+| Cell area | 578,459 um² | 048 | 583,173 um² | 062 | |
+| Utilization (routed) | 50.9% | 048 | 51.0% | 062 | |
+| Wire length | 2,684,389 um | 048 | 2,737,623 um | 062 | |
+| Outline, pins, macro field, grid | base | 048 | equal to the base | 062 | equal: met |
+
+The gates took 3.2 mW off the registers, but 14 mW of the logic's power is
+in the repeaters that timing repair puts on data nets, which no gate
+reaches. A gate sits in the path of 62% of the core registers, and the tree
+balances the rest to them, so every register pays about a gate's delay of
+insertion. The three trials against each miss are in run record 054.
 
 ## Release 1.3
 
@@ -183,7 +265,7 @@ The clean build of record 050 gave the same layout and figures, and
 
 Release 1.0's figures (runs 025 to 029, commit `cdd2e3a`) are in the cost
 table above and in run record 025. Run commits: 041 `2b8c61b`, 042
-`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 030 and 031 `ae221ca`, 032
+`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 053 `bf9a327`, 054 `a9f6db6`, 055 `6e51220`, 056 to 060 `ee2fd67`, 061 `53f39c5`, 062 `b3ec776`, 063 `8994098`, 030 and 031 `ae221ca`, 032
 and 033 `af31702`, 034 to 036 `81fc86e`, 037 to 040 `591b06c`
 (`runs/runs.csv`).
 
@@ -236,6 +318,13 @@ Closed:
   made on the working build of the same commit, whose third-revision files
   the clean build reproduces byte for byte.
 
+- The low-power revision's sources, gated synthesis with the enable
+  budget check, the clipping proof and its wrong clippings, the layout in
+  the base's footprint with its own checks, the scan shift check of the
+  gated netlist, the views, and `SIGNOFF PASS` (run 062) before its
+  targets became goals of the configuration. A whole run with those goals
+  ends `SIGNOFF OPEN` on the three missed targets alone (run 063).
+
 RTL freeze: the RTL is frozen at commit `0ade19c`. The block is flat, so
 flat timing across levels does not arise.
 
@@ -282,6 +371,16 @@ Open:
   the frozen bench that only the four-state simulator shows, and checks the
   edge that Verilator then skips with a plain comparison; the frozen bench
   keeps the race.
+- Low-power revision (release 2.0), open in `signoff/pending`: logic power
+  48.60 mW against 44.01 mW, mean core arrival 2.677 ns against 2.149 ns,
+  spread 0.424 ns against 0.356 ns, and the planned trunk, which measured
+  worse than the builder's tree. The release build from a clean checkout
+  and `--release` on `rdfe_lp` are not done. Its proof covers six fingers,
+  reads each gate as an enable, and rejects the output-side form only
+  through the checker's diagnosis at exit 2 (`lp/proof/README.rst`). The
+  gated-share report finds hold banks by their logic within four cells of
+  the register and can miss one behind a wider cone; a bank split into
+  pieces under four is not listed.
 - Spare cells: the distance bound is measured between cell centres, not
   along a routed wire. The spare flops are on no scan chain, so a change
   that uses one adds an untested flop unless it also stitches it in.
@@ -317,10 +416,18 @@ back. For the third revision, `make meco` runs the metal-only stage on the
 second revision's layout, `make meco-checks` its own checks, `make
 meco-proof` and `meco-proof-test` the clipping proof, `make meco-bench`,
 `meco-bench-sim` and `meco-frozen-bench` its bench and the frozen bench on
-its RTL, and `make check-masks` the mask comparison. `make signoff`
-rebuilds all three revisions from a clean checkout, runs the project's own
-checks and the views of each, and then one whole sign-off run for each
-revision. The tools that each step needs, and their versions, are
+its RTL, and `make check-masks` the mask comparison. For the low-power
+revision, `make lp-synth` synthesizes the gated netlist with its budget
+check, `make lp-final` lays it out in `build/lp/pnr`, `make lp-checks` runs
+its own checks, `make lp-proof` and `lp-proof-test` the clipping proof,
+`make lp-bench` its bench, `make views REV=lp` its views and `make
+lp-figures` the clock and gating figures of the third and low-power
+revisions. `make signoff` rebuilds all four revisions from a clean
+checkout, runs the project's own checks and the views of each, and then
+one whole sign-off run for each revision. CI runs the low-power
+revision's synthesis with the budget check and its test, its gated-share
+report, its bench through the sign-off command and the demapper proof; its
+layout, block proof and sign-off run only in `make signoff`. The tools that each step needs, and their versions, are
 listed in `tools/README.rst`. The sign-off command `signoff` must be
 installed; it is the project's sign-off and only its `SIGNOFF PASS` counts
 as signed off.
@@ -334,10 +441,11 @@ as signed off.
 | `tb/` | self-checking testbench and simulation models of the kit's macro and clock gate |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated bench cases |
-| `constraints/` | SDC for the `func` and `shift` modes; `eco/` holds the second revision's `func` |
+| `constraints/` | SDC for the `func` and `shift` modes; `eco/` holds the 83.2 MHz `func`, `lp/` the low-power synthesis constraints |
 | `eco/` | timing ECO rounds of the second revision; the third revision's patch set, gate list, metal-only stage and proof |
+| `lp/` | the low-power revision's RTL patch, gating budget, layout stages, clock tree, checks and proof |
 | `flow/` | floorplan, power grid, scan, placement and spare cells, clock tree, routing and view stages |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of the three revisions, locked limits and open items |
+| `signoff/` | sign-off configurations of the four revisions, locked limits and open items |
 | `scripts/` | the project's own checks |
 | `runs/` | run table and run records |
