@@ -66,3 +66,22 @@ All passed, each test rejecting its broken copy:
 
 The clock figures of the layout, with this run's slow parasitics, are in
 ``doc/floorplan.rst`` (section Low-power revision) against run 053's.
+
+Run 063: the targets as goals
+-----------------------------
+
+Commit ``8994098`` wrote the revision's targets into its configuration as
+goals against run 053's figures, and listed the three that miss in
+``signoff/pending``. The same layout then ran one whole sign-off:
+
+::
+
+  OPEN  goals        6 of 9 items passed
+        fail power_mw: 122.24 (at most 117.65)
+        fail clock_arrival_core_clk_func_ss_100C_1v60_ns: 2.6766 (at most 2.149)
+        fail clock_skew_ns: 0.42304 (at most 0.356)
+  PASS  record       16 of 16 items passed
+  SIGNOFF OPEN rdfe_lp (not signed off): 32 passed; open: goals; not applicable: levels
+
+Setup at 1% of the period (+0.120 ns) passes, and every figure equals run
+062's. With the goals open, ``--release`` cannot pass, so it was not run.

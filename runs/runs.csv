@@ -61,3 +61,4 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 060,ee2fd67,signoff,6,43944,0.202,0.000,0.072,2,0,4314688,50.8,whole sign-off of the layout of run 056; SIGNOFF FAIL on frozen pins alone (251 pin shapes rounded by 5 nm by the pin placer) and on record; mean arrival 3.046 ns; skew 0.484 ns
 061,53f39c5,signoff,6,43944,0.232,0.000,0.072,0,0,4314688,50.9,pins copied exactly; spend_slack kept; --only slack clocks power electrical pass; 122.72 mW (49.07 mW of logic); mean arrival 2.959 ns; skew 0.448 ns
 062,b3ec776,signoff,6,43944,0.461,0.000,0.074,0,0,4314688,51.0,low-power revision whole sign-off with --record; SIGNOFF PASS (32 passed); 122.24 mW (48.60 mW of logic); mean arrival 2.677 ns; skew 0.423 ns; setting of 056 withdrawn
+063,8994098,signoff,6,43944,0.461,0.000,0.074,0,0,4314688,51.0,same layout with the targets as goals; SIGNOFF OPEN (32 passed; open: goals power_mw mean core arrival and skew); record passes against run 062; folded into record 062

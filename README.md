@@ -68,6 +68,8 @@ How it is built (`doc/floorplan.rst`, section Low-power revision):
   hold repaired once more in shift mode with `scan_en` free. The planned
   trunk and a tree of our own were built and measured worse (run record
   054).
+- Closure: sign-off found no failing path or pin on the routed layout, so
+  no ECO stage was run on it.
 - Views: `make views REV=lp` builds them, and the read-back agrees with flat
   timing within 3.3 ps.
 
