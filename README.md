@@ -35,7 +35,10 @@ checks on `signoff/rdfe_lp.toml`, whose periods are tightened to 12.019 and
 24.038 ns. Setup margin is met; logic power, mean insertion and spread
 miss their targets, and the tree is the builder's rather than the planned
 trunk. Those four items stand in `signoff/pending` with their figures and
-causes, and the release is not made yet.
+causes, and the release is not made yet. With the targets written into
+the configuration as goals, the same layout gives `SIGNOFF OPEN` on those
+three alone (run 063, commit `8994098`). CI on `b3ec776`: 17 passed, 0
+failed, 10 minutes, of which the four low-power steps took 54 s.
 
 ![Layout of the low-power revision without wires](doc/img/rdfe_lp_overview.png)
 
