@@ -306,29 +306,29 @@ the core reset has acted, or when an AXI ready, valid or response output or
 Differences between the revisions
 ---------------------------------
 
-=========================  ======================  ======================  ======================
-Item                       First revision          Second revision         Third revision
-=========================  ======================  ======================  ======================
-``core_clk`` period        12.5 ns (80 MHz)        12.019 ns (83.2 MHz)    12.019 ns
-``axi_clk`` period         25.0 ns                 24.038 ns               24.038 ns
-Clock uncertainty          as in the clock table   unchanged               unchanged
-Clock-port skew bound      100 ps                  unchanged               unchanged
-Port budgets               as in the budget table  same percentages        same percentages
-Scan shift                 40 ns                   unchanged               unchanged
-LLR range                  -32 to +31              -32 to +31              -31 to +31
-LLR bit-0 outputs          registered              registered              clip after the register
-Cells                      as routed               cells on failing paths  the second's, 24 spares
-                                                   resized, none added     connected
-Pins, outline, power       as routed               equal                   equal
-grid, clock tree, macros
-Masks changed              (base)                  all                     mcon to met4
-Spare cells                84 modules              the same, untouched     24 used, 1,068 free
-Setup slack at ss          +0.240 ns               +0.038 ns               +0.034 ns
-Hold slack at ff           +0.086 ns               +0.086 ns               +0.086 ns
-Power on the workload      122.4 mW                125.4 mW                125.4 mW
-Static drop                0.38%                   0.39%                   0.39%
-Sign-off                   run 033, PASS           run 036, PASS           run 048, PASS
-=========================  ======================  ======================  ======================
+=========================  ======================  ======================  ======================  ======================
+Item                       First revision          Second revision         Third revision          Low-power revision
+=========================  ======================  ======================  ======================  ======================
+``core_clk`` period        12.5 ns (80 MHz)        12.019 ns (83.2 MHz)    12.019 ns               12.019 ns
+``axi_clk`` period         25.0 ns                 24.038 ns               24.038 ns               24.038 ns
+Clock uncertainty          as in the clock table   unchanged               unchanged               unchanged
+Clock-port skew bound      100 ps                  unchanged               unchanged               unchanged
+Port budgets               as in the budget table  same percentages        same percentages        same percentages
+Scan shift                 40 ns                   unchanged               unchanged               unchanged
+LLR range                  -32 to +31              -32 to +31              -31 to +31              -31 to +31
+LLR bit-0 outputs          registered              registered              clip after register     registered
+Cells                      as routed               cells on failing paths  the second's with 24    new netlist with 149
+                                                   resized, none added     spares connected        clock gates
+Pins, outline, power       as routed               equal                   equal                   equal
+grid, clock tree, macros                                                                           new clock tree
+Masks changed              (base)                  all                     mcon to met4            all
+Spare cells                84 modules              the same, untouched     24 used, 1,068 free     84 modules, new places
+Setup slack at ss          +0.240 ns               +0.038 ns               +0.034 ns               +0.461 ns
+Hold slack at ff           +0.086 ns               +0.086 ns               +0.086 ns               +0.074 ns
+Power on the workload      122.4 mW                125.4 mW                125.4 mW                122.2 mW
+Static drop                0.38%                   0.39%                   0.39%                   0.38%
+Sign-off                   run 033, PASS           run 036, PASS           run 048, PASS           run 062, PASS
+=========================  ======================  ======================  ======================  ======================
 
 The shorter period costs 0.47 ns on core paths and 0.93 ns on ``axi_clk``
 paths (*Coimbra-RDFE design review*, R11).
