@@ -193,6 +193,7 @@ lp-checks: lp-check-floorplan lp-check-floorplan-test lp-check-grid lp-check-gri
   lp-check-spares-test lp-check-scan lp-check-scan-test
 
 lp-check-floorplan: $(LP_PNR)/3_place.odb
+	mkdir -p $(LP_CHECK_DIR)
 	$(LP_CHECK_FLOORPLAN) --placed $(LP_PNR)/3_place.def > $(LP_CHECK_DIR)/floorplan.txt || { cat $(LP_CHECK_DIR)/floorplan.txt; exit 1; }
 	grep -E '^NOTE|passed' $(LP_CHECK_DIR)/floorplan.txt
 
@@ -215,6 +216,7 @@ lp-check-grid-test: $(LP_PNR)/6_final.odb
 	@echo "lp-check-grid rejects the shifted strap"
 
 lp-check-spares: $(LP_PNR)/6_final.odb
+	mkdir -p $(LP_CHECK_DIR)
 	$(LP_CHECK_SPARES) --def $(LP_PNR)/6_final.def --netlist $(LP_PNR)/6_final.v --map $(LP_PNR)/spare_map.csv \
 	  > $(LP_CHECK_DIR)/spares.txt || { cat $(LP_CHECK_DIR)/spares.txt; exit 1; }
 	grep -E '^(SPARES|FAIL)|largest' $(LP_CHECK_DIR)/spares.txt
