@@ -62,3 +62,4 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 061,53f39c5,signoff,6,43944,0.232,0.000,0.072,0,0,4314688,50.9,pins copied exactly; spend_slack kept; --only slack clocks power electrical pass; 122.72 mW (49.07 mW of logic); mean arrival 2.959 ns; skew 0.448 ns
 062,b3ec776,signoff,6,43944,0.461,0.000,0.074,0,0,4314688,51.0,low-power revision whole sign-off with --record; SIGNOFF PASS (32 passed); 122.24 mW (48.60 mW of logic); mean arrival 2.677 ns; skew 0.423 ns; setting of 056 withdrawn
 063,8994098,signoff,6,43944,0.461,0.000,0.074,0,0,4314688,51.0,same layout with the targets as goals; SIGNOFF OPEN (32 passed; open: goals power_mw mean core arrival and skew); record passes against run 062; folded into record 062
+064,8994098,signoff,6,43944,0.461,0.000,0.074,0,0,4314688,51.0,clean checkout: make signoff to the low-power checks (stopped on a missing folder; rest by hand); first three revisions and the low-power layout byte for byte as before; rdfe_lp SIGNOFF OPEN as run 063

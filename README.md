@@ -37,7 +37,11 @@ miss their targets, and the tree is the builder's rather than the planned
 trunk. Those four items stand in `signoff/pending` with their figures and
 causes, and the release is not made yet. With the targets written into
 the configuration as goals, the same layout gives `SIGNOFF OPEN` on those
-three alone (run 063, commit `8994098`). CI on `b3ec776`: 17 passed, 0
+three alone (run 063, commit `8994098`). A clean checkout of that commit
+rebuilt the first three revisions byte for byte as before and the
+low-power layout as in run 062 (run record 064); its `make signoff` stopped
+on a missing report folder, fixed in `de39525`, and the rest ran by hand,
+without the first three revisions' sign-off runs. CI on `b3ec776`: 17 passed, 0
 failed, 10 minutes, of which the four low-power steps took 54 s.
 
 ![Layout of the low-power revision without wires](doc/img/rdfe_lp_overview.png)
@@ -270,7 +274,7 @@ The clean build of record 050 gave the same layout and figures, and
 
 Release 1.0's figures (runs 025 to 029, commit `cdd2e3a`) are in the cost
 table above and in run record 025. Run commits: 041 `2b8c61b`, 042
-`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 053 `bf9a327`, 054 `a9f6db6`, 055 `6e51220`, 056 to 060 `ee2fd67`, 061 `53f39c5`, 062 `b3ec776`, 063 `8994098`, 030 and 031 `ae221ca`, 032
+`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 053 `bf9a327`, 054 `a9f6db6`, 055 `6e51220`, 056 to 060 `ee2fd67`, 061 `53f39c5`, 062 `b3ec776`, 063 and 064 `8994098`, 030 and 031 `ae221ca`, 032
 and 033 `af31702`, 034 to 036 `81fc86e`, 037 to 040 `591b06c`
 (`runs/runs.csv`).
 
