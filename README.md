@@ -41,8 +41,9 @@ three alone (run 063, commit `8994098`). A clean checkout of that commit
 rebuilt the first three revisions byte for byte as before and the
 low-power layout as in run 062 (run record 064); its `make signoff` stopped
 on a missing report folder, fixed in `de39525`, and the rest ran by hand,
-without the first three revisions' sign-off runs. CI on `b3ec776`: 17 passed, 0
-failed, 10 minutes, of which the four low-power steps took 54 s.
+without the first three revisions' sign-off runs. CI on `49066f8`: 17 passed, 0
+failed, 8.5 minutes; on `b3ec776` the four low-power steps took 54 s of 10
+minutes.
 
 ![Layout of the low-power revision without wires](doc/img/rdfe_lp_overview.png)
 
