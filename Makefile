@@ -23,6 +23,7 @@ include eco/meco_proof.mk
 include flow/masks.mk
 include lp/lp.mk
 include lp/reports.mk
+include lp/trials.mk
 
 # CHECKS
 ci:
@@ -40,7 +41,7 @@ early: $(BUILD)/pnr/3_place.odb
 # patched sources, cases and synthesis, the low-power layout, the project's
 # own checks and the hand-off views of each, then one whole sign-off run
 # for each revision, one after the other, and the clock and gating figures
-# of the third and low-power revisions.
+# and the logic power by unit of the third and low-power revisions.
 signoff: final eco meco meco-synth meco-cases lp-synth lp-final $(BUILD)/pnr/rdfe_power.toml
 	$(MAKE) clock-report
 	$(MAKE) check-floorplan check-floorplan-test
@@ -66,6 +67,9 @@ signoff: final eco meco meco-synth meco-cases lp-synth lp-final $(BUILD)/pnr/rdf
 	signoff run signoff/rdfe_meco.toml --out $(BUILD)/signoff/rdfe_meco
 	signoff run signoff/rdfe_lp.toml --out $(BUILD)/signoff/rdfe_lp
 	$(MAKE) lp-figures
+	$(MAKE) lp-power-by-unit LP_PBU_NETLIST=$(MECO_LAYOUT)/final.v \
+	  LP_PBU_TABLE=$(BUILD)/signoff/rdfe_meco/power/instances.tsv LP_PBU_OUT=$(BUILD)/lp/power_by_unit/meco.txt
+	$(MAKE) lp-power-by-unit lp-power-by-unit-test
 
 # POWER FEED POINTS
 # The sign-off configuration includes the feed points of the current

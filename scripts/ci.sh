@@ -47,12 +47,13 @@ step signoff_early signoff run signoff/rdfe.toml --early "$BUILD/pnr/3_place.def
 step meco_bench make meco-bench THREADS=4
 step masks_test make check-masks-test
 
-# LOW-POWER REVISION: GATED SYNTHESIS, ENABLE BUDGET, GATED SHARE, BENCH, DEMAPPER PROOF
+# LOW-POWER REVISION: GATED SYNTHESIS, ENABLE BUDGET, GATED SHARE, BENCH, DEMAPPER PROOF, TRIAL FIGURES
 step lp_synth make lp-synth lp-gate-budget-test
 step lp_gating make lp-gating-report LP_GATING_NETLIST="$BUILD/lp/synth/rdfe.v" LP_GATING_REASONS=lp/ungated_lp.csv \
   LP_GATING_OUT="$BUILD/lp/gating/synth"
 step lp_bench make lp-bench THREADS=4
 step lp_proof_demapper make lp-proof-demapper THREADS=4
+step lp_trial_figures make lp-trial-figures-test
 
 echo
 if [ "$failed" -ne 0 ]; then
