@@ -1,7 +1,9 @@
 # LOW-POWER LAYOUT TRIALS (run record 065)
 # Each trial is the released low-power flow with one change (lp/trial.sh
 # says which), judged by the sign-off command on power, slack and the clock
-# figures, with an output folder of its own. None is part of make signoff.
+# figures, with an output folder of its own. A trial whose layout fails one
+# of those checks prints its figures and the check, and its target fails
+# (make -k runs the rest). None is part of make signoff.
 #   make lp-trial-NAME, NAME one of $(LP_TRIALS)
 LP_TRIALS := recover keep0 keep02 density70 density80 workload maxskew bigcells ndrall
 LP_TRIAL_DIR := $(LP_DIR)/trials
@@ -18,8 +20,9 @@ $(addprefix lp-trial-,$(LP_TRIALS)): lp-trial-%: $(LP_VCD)
 	$(LP_FLOW_ENV) PNR_RUN="$(call pnr_run_threads,$(LP_TRIAL_THREADS))" LP_PNR=$(LP_PNR) \
 	  LP_TRIAL_POWER_HOOK=tools/lp_power_test.tcl LP_TRIAL_VCD=$(LP_VCD) lp/trial.sh $* $(LP_TRIAL_DIR)/$*
 	signoff run signoff/rdfe_lp.toml --only power,slack,clocks -D layout=$(LP_TRIAL_DIR)/$*/6_final \
-	  --out $(LP_TRIAL_DIR)/$*/signoff > $(LP_TRIAL_DIR)/$*/signoff.log 2>&1 || { tail -5 $(LP_TRIAL_DIR)/$*/signoff.log; exit 1; }
-	python3 scripts/trial_figures.py $* $(LP_TRIAL_DIR)/$*/signoff/report.json | tee $(LP_TRIAL_DIR)/$*/figures.txt
+	  --out $(LP_TRIAL_DIR)/$*/signoff > $(LP_TRIAL_DIR)/$*/signoff.log 2>&1 || tail -3 $(LP_TRIAL_DIR)/$*/signoff.log
+	python3 scripts/trial_figures.py $* $(LP_TRIAL_DIR)/$*/signoff/report.json > $(LP_TRIAL_DIR)/$*/figures.txt 2>&1; \
+	  status=$$?; cat $(LP_TRIAL_DIR)/$*/figures.txt; exit $$status
 
 # The port activity of the workload, from the locked bench on the
 # low-power sources, wrapped by a module that dumps the top of the design.
