@@ -567,8 +567,12 @@ building the gated branches first left 1.3 ns. A tree built level by level
 by our own script, with each gate copied beside each group of its
 registers and inverter levels above (run 055), reached 2.794 ns of mean
 arrival, 0.649 ns of skew and 13.4 mW of clock power, and its trunk inputs
-broke the slew limit. Those trials are in run record 054. The builder alone
-gave the lowest mean arrival and skew and is used.
+broke the slew limit. Those trials are in run record 054. On the released
+placement, a bound of 0.2 ns on all skew, a tree of large cells alone and
+the trunk rule on every level came no lower either (runs 071 to 073, run
+record 065). The bound brought the spread to 0.374 ns at 3.489 ns of mean
+arrival. The builder with clusters gave the lowest mean arrival and is
+used.
 
 Clock figures on the routed layouts with sign-off's parasitics at ss,
 late arrivals with the constraints' derates (``make lp-figures``; sign-off
@@ -613,9 +617,26 @@ Leakage                  0.076           0.076
 
 Logic power fell by 6.1%, against the aim of 15%. The gates took 3.2 mW off
 the registers. By instance, 14.1 mW is in the 15,059 repeaters that
-timing repair puts on data nets. Traced back to their drivers, the largest
-groups serve the transmit pipe, whose data cross the die from ``tx_in`` to
-``tx_out`` (1.9 mW in run 054), the finger engine's on-time samples and the
-sample writer's frame stage; gates do not reach that power. The layout tool's settings that
-weigh power against area and period moved logic power by less than a
-small change of the layout does (``tools/README.rst``).
+timing repair puts on data nets, and 25.5 mW of the logic's power is
+switching. ``make lp-power-by-unit`` gives each gate and repeater to the
+unit whose registers most of its loads reach:
+
+==============================  =========  =========  ========
+Unit (run 062, mW)              Gates      Registers  Total
+==============================  =========  =========  ========
+Weight estimator, lanes         8.93       2.43       11.36
+Weight estimator, rest          3.16       1.62       4.79
+DFE, tap pairs                  3.64       0.52       4.16
+DFE, rest                       2.34       1.65       3.99
+Finger engine                   1.82       1.10       2.92
+Output ports                    2.60                  2.60
+Transmit pipe                   1.60       0.64       2.24
+==============================  =========  =========  ========
+
+The datapath registers change on about a quarter of the edges, and the
+transmit pipe on half, so gates do not reach that power. The layout
+tool's settings that weigh power against area and period, power recovery,
+placement without its own repair, denser placement and placement priced by
+the workload moved logic power by -0.6 to +0.5 mW, within what a small
+change of the layout moves it (run records 054 and 065,
+``tools/README.rst``).

@@ -63,3 +63,14 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 062,b3ec776,signoff,6,43944,0.461,0.000,0.074,0,0,4314688,51.0,low-power revision whole sign-off with --record; SIGNOFF PASS (32 passed); 122.24 mW (48.60 mW of logic); mean arrival 2.677 ns; skew 0.423 ns; setting of 056 withdrawn
 063,8994098,signoff,6,43944,0.461,0.000,0.074,0,0,4314688,51.0,same layout with the targets as goals; SIGNOFF OPEN (32 passed; open: goals power_mw mean core arrival and skew); record passes against run 062; folded into record 062
 064,8994098,signoff,6,43944,0.461,0.000,0.074,0,0,4314688,51.0,clean checkout: make signoff to the low-power checks (stopped on a missing folder; rest by hand); first three revisions and the low-power layout byte for byte as before; rdfe_lp SIGNOFF OPEN as run 063
+065,fdba65b,signoff,6,43944,0.156,0.000,0.082,,,4314688,,trial recover: power recovery after the tree and global-route repairs changed no cell; 48.26 mW of logic; mean arrival 2.679 ns; skew 0.433 ns; --only power slack clocks; run record 065
+066,fdba65b,signoff,6,43944,0.498,0.000,0.026,,,4314688,,trial keep0: placement keeps none of its own repair; 49.13 mW of logic; mean arrival 2.743 ns; skew 0.501 ns; folded into record 065
+067,fdba65b,signoff,6,43944,0.588,0.000,0.036,,,4314688,,trial keep02: placement keeps its later repair alone; 48.96 mW of logic; mean arrival 2.843 ns; skew 0.549 ns; folded into record 065
+068,fdba65b,signoff,6,43944,0.457,0.000,0.039,,,4314688,,trial density70: placement density 0.70; 47.99 mW of logic; mean arrival 2.953 ns; skew 0.486 ns; folded into record 065
+069,fdba65b,signoff,6,43944,0.222,0.000,0.066,,,4314688,,trial density80: placement density 0.80; 48.06 mW of logic; mean arrival 4.437 ns; skew 0.719 ns; fails port skew 0.534 ns; folded into record 065
+070,fdba65b,signoff,6,43944,0.554,0.000,0.081,,,4314688,,trial workload: placement and repair priced by the workload's VCD; 48.26 mW of logic; mean arrival 3.376 ns; skew 0.501 ns; folded into record 065
+071,fdba65b,signoff,6,43944,0.782,0.000,0.075,,,4314688,,trial maxskew: tree with a 0.2 ns skew bound; 51.09 mW of logic; mean arrival 3.489 ns; skew 0.374 ns; folded into record 065
+072,fdba65b,signoff,6,43944,0.421,0.000,0.089,,,4314688,,trial bigcells: tree of clkbuf_8 and clkbuf_16 only; 49.29 mW of logic; mean arrival 3.635 ns; skew 0.477 ns; folded into record 065
+073,fdba65b,signoff,6,43944,0.609,0.000,0.077,,,4314688,,trial ndrall: double rule on every level above the leaves; 48.65 mW of logic; mean arrival 2.699 ns; skew 0.463 ns; folded into record 065
+074,ab6a185,signoff,6,43878,0.759,0.000,0.078,,,4314688,,operand-hold trial (lp/hold_trial.patch): bench passes; 188 gates; 44.08 mW of logic; mean arrival 4.035 ns; skew 0.630 ns; proof from both resets exit 1 (difference at an SRAM read address); not adopted; run record 074
+075,ab6a185,signoff,6,44159,0.495,0.000,0.075,,,4314688,,operand-hold trial of the weight estimator alone: bench passes; 174 gates; 47.62 mW of logic; mean arrival 3.432 ns; skew 0.490 ns; proof exit 1 (difference at s_axi_rdata); not adopted; folded into record 074
