@@ -123,3 +123,8 @@ define eq_copy
 	cd $$(realpath $(2)/eq) && $(EQ_RUN) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  tail -5 eqcheck.out; echo "equivalence exit status $$status, $(3) required"; test $$status -eq $(3)
 endef
+
+# LAYOUT TRIAL OPTIONS
+# The trial "maxskew" (run 071) bounds all skew of the core tree with an
+# option that the layout tool has and OpenROAD lacks.
+LP_TRIAL_SKEW_OPTION := -max_skew 0.2
