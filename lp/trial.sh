@@ -55,7 +55,7 @@ case $name in
     from=place ;;
   # Clock tree: a bound on all skew, large cells only, the trunk rule on all levels.
   maxskew)
-    edit "$out/cts.tcl" "s/$cts_call/& -max_skew 0.2/" ;;
+    edit "$out/cts.tcl" "s/$cts_call/& ${LP_TRIAL_SKEW_OPTION:?}/" ;;
   bigcells)
     edit "$out/cts.tcl" "s/$cts_call/& -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}/" ;;
   ndrall)

@@ -18,7 +18,8 @@ $(addprefix lp-trial-,$(LP_TRIALS)): lp-trial-%: $(LP_VCD)
 	test -f $(LP_PNR)/6_final.odb || $(MAKE) lp-final
 	rm -rf $(LP_TRIAL_DIR)/$*
 	$(LP_FLOW_ENV) PNR_RUN="$(call pnr_run_threads,$(LP_TRIAL_THREADS))" LP_PNR=$(LP_PNR) \
-	  LP_TRIAL_POWER_HOOK=tools/lp_power_test.tcl LP_TRIAL_VCD=$(LP_VCD) lp/trial.sh $* $(LP_TRIAL_DIR)/$*
+	  LP_TRIAL_POWER_HOOK=tools/lp_power_test.tcl LP_TRIAL_VCD=$(LP_VCD) LP_TRIAL_SKEW_OPTION="$(LP_TRIAL_SKEW_OPTION)" \
+	  lp/trial.sh $* $(LP_TRIAL_DIR)/$*
 	signoff run signoff/rdfe_lp.toml --only power,slack,clocks -D layout=$(LP_TRIAL_DIR)/$*/6_final \
 	  --out $(LP_TRIAL_DIR)/$*/signoff > $(LP_TRIAL_DIR)/$*/signoff.log 2>&1 || tail -3 $(LP_TRIAL_DIR)/$*/signoff.log
 	python3 scripts/trial_figures.py $* $(LP_TRIAL_DIR)/$*/signoff/report.json > $(LP_TRIAL_DIR)/$*/figures.txt 2>&1; \

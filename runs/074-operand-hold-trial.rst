@@ -61,15 +61,9 @@ part alone (075) saved 1.0 mW: its registers fell by 2.2 mW, but the
 interpolator outputs still move between slots, and the combinational
 power rose by 0.8 mW.
 
-Both trials fail their proof with a counterexample, so neither keeps the
-block's function:
-
-.. code-block:: text
-
-   074: the designs differ at u_sram_b1_odd.u_macro.addr1[0] in frame 2088;
-        suspect ... u_finger_engine.lane_y_early[0]$_DFFE_PP_ ... net at its clock
-   075: the designs differ at s_axi_rdata[3] in frame 1316;
-        suspect ... u_weight_estimator.metric_sample[1][0]$_DFFE_PP_ ... net at its clock
+Both trials fail their proof with a counterexample (exit 1), so neither
+keeps the block's function. The checker's verdict lines are in
+``tools/README.rst`` (section Equivalence of the operand-hold trials).
 
 In 074 the difference shows at an SRAM read address, which the finger
 engine's delay loop sets, and in 075 at a register read over AXI, behind
