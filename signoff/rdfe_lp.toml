@@ -35,14 +35,10 @@ max = 24.0385
 # clock_skew_ns at most 0.356 ns. They stand as open rows of the project's
 # own in signoff/pending (lp-target) and in the README with their best
 # figures, so that a release run judges every locked limit and the setup
-# target. The logic power is recorded here as a figure without a bound.
+# target. Logic power is power_mw less macro_power_mw.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.120
-
-[[goal]]
-figure = "logic_power_mw"
-value = "power_mw - macro_power_mw"
 
 [frozen]
 start = "build/pnr/6_final.def"
