@@ -36,9 +36,9 @@ checks on `signoff/rdfe_lp.toml`, whose periods are tightened to 12.019 and
 Logic power, mean insertion and spread miss their targets after at least
 three distinct attempts each (run records 054 and 065). Those three stand
 in `signoff/pending` as rows of the project's own (`lp-target`), with their
-best figures, causes and attempts, and the configuration records logic
-power without a bound, so that a release run judges every locked limit
-and the setup target. The release build from a clean checkout and
+best figures, causes and attempts, and the configuration keeps setup as
+its one target bound, so that a release run judges every locked limit and
+the setup target. The release build from a clean checkout and
 `--release` on `rdfe_lp` are not done yet.
 
 ![Layout of the low-power revision without wires](doc/img/rdfe_lp_overview.png)
@@ -446,14 +446,18 @@ its RTL, and `make check-masks` the mask comparison. For the low-power
 revision, `make lp-synth` synthesizes the gated netlist with its budget
 check, `make lp-final` lays it out in `build/lp/pnr`, `make lp-checks` runs
 its own checks, `make lp-proof` and `lp-proof-test` the clipping proof,
-`make lp-bench` its bench, `make views REV=lp` its views and `make
+`make lp-bench` its bench, `make views REV=lp` its views, `make
 lp-figures` the clock and gating figures of the third and low-power
-revisions. `make signoff` rebuilds all four revisions from a clean
+revisions and `make lp-power-by-unit` the logic power by unit and class.
+`make lp-trial-NAME` repeats one of the layout trials of run record 065,
+and `make lp-hold-trial` and `lp-hold-proof` the operand-hold trial of run
+record 074. `make signoff` rebuilds all four revisions from a clean
 checkout, runs the project's own checks and the views of each, and then
 one whole sign-off run for each revision. CI runs the low-power
 revision's synthesis with the budget check and its test, its gated-share
-report, its bench through the sign-off command and the demapper proof; its
-layout, block proof and sign-off run only in `make signoff`. The tools that each step needs, and their versions, are
+report, its bench through the sign-off command, the demapper proof and the
+test of the trial-figures script; its layout, block proof and sign-off run
+only in `make signoff`, and the trials only by hand. The tools that each step needs, and their versions, are
 listed in `tools/README.rst`. The sign-off command `signoff` must be
 installed; it is the project's sign-off and only its `SIGNOFF PASS` counts
 as signed off.
@@ -469,9 +473,9 @@ as signed off.
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC for the `func` and `shift` modes; `eco/` holds the 83.2 MHz `func`, `lp/` the low-power synthesis constraints |
 | `eco/` | timing ECO rounds of the second revision; the third revision's patch set, gate list, metal-only stage and proof |
-| `lp/` | the low-power revision's RTL patch, gating budget, layout stages, clock tree, checks and proof |
+| `lp/` | the low-power revision's RTL patch, gating budget, layout stages, clock tree, checks, proof and trials |
 | `flow/` | floorplan, power grid, scan, placement and spare cells, clock tree, routing and view stages |
 | `tools/` | tool commands, synthesis script, equivalence job |
 | `signoff/` | sign-off configurations of the four revisions, locked limits and open items |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and reports |
 | `runs/` | run table and run records |
