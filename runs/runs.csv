@@ -74,3 +74,5 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 073,fdba65b,signoff,6,43944,0.609,0.000,0.077,,,4314688,,trial ndrall: double rule on every level above the leaves; 48.65 mW of logic; mean arrival 2.699 ns; skew 0.463 ns; folded into record 065
 074,ab6a185,signoff,6,43878,0.759,0.000,0.078,,,4314688,,operand-hold trial (lp/hold_trial.patch): bench passes; 188 gates; 44.08 mW of logic; mean arrival 4.035 ns; skew 0.630 ns; proof from both resets exit 1 (difference at an SRAM read address); not adopted; run record 074
 075,ab6a185,signoff,6,44159,0.495,0.000,0.075,,,4314688,,operand-hold trial of the weight estimator alone: bench passes; 174 gates; 47.62 mW of logic; mean arrival 3.432 ns; skew 0.490 ns; proof exit 1 (difference at s_axi_rdata); not adopted; folded into record 074
+076,f71aeb8,signoff,6,43944,0.461,0.000,0.074,0,0,4314688,51.0,release 2.0: clean checkout make signoff status 0 after 160 min; rdfe 31 rdfe_eco 32 rdfe_meco 33 rdfe_lp 33 passed; first three revisions and low-power layout byte for byte (GDS differ in date stamps only); run record 076
+077,f71aeb8,signoff,6,43944,0.461,0.000,0.074,0,0,4314688,51.0,rdfe_lp --release on the working build of the same sources: SIGNOFF PASS (33 passed); figures as run 062; folded into record 076

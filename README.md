@@ -24,7 +24,7 @@ yellow. Cells between registers are coloured by the unit of most of their
 neighbours. Each black square is one of the 84 modules of tied-off spare
 cells, drawn larger than it is (a module is 28.5 x 5.4 um).
 
-## Release 2.0 (in progress)
+## Release 2.0
 
 Release 2.0 is the low-power revision (`rdfe_lp`): a new full-layer layout
 of the 83.2 MHz block with the third revision's function, in the base's
@@ -38,8 +38,14 @@ three distinct attempts each (run records 054 and 065). Those three stand
 in `signoff/pending` as rows of the project's own (`lp-target`), with their
 best figures, causes and attempts, and the configuration keeps setup as
 its one target bound, so that a release run judges every locked limit and
-the setup target. The release build from a clean checkout and
-`--release` on `rdfe_lp` are not done yet.
+the setup target. A clean checkout of commit `f71aeb8` rebuilt all four
+revisions with `make signoff`, which ended with status 0 after 160
+minutes: the first three byte for byte as before, the low-power layout as
+in run 062, and a whole sign-off run of each revision passed (run record
+076). `--release` on `rdfe_lp` gives `SIGNOFF PASS` with 33 checks (run
+077). Release 1.3 stays buildable from `859592c`. CI on a clean clone of
+`f71aeb8`: 18 passed, 0 failed, in 9.9 minutes on four threads, of which
+the five low-power steps took 66 s.
 
 ![Layout of the low-power revision without wires](doc/img/rdfe_lp_overview.png)
 
@@ -80,7 +86,8 @@ How it is built (`doc/floorplan.rst`, section Low-power revision):
 Third revision against the low-power revision. Third-revision figures come
 from run 048 (whole sign-off) and run 053 (power, clocks and slack runs on
 the rebuilt layout of release 1.3); low-power figures from run 062, commit
-`b3ec776`. Arrivals are sign-off's (midpoint of early and late at ss), with
+`b3ec776`, whose layout the release build of `f71aeb8` reproduces byte for
+byte and whose figures the release run 077 gives again. Arrivals are sign-off's (midpoint of early and late at ss), with
 the late arrival in brackets. Power through the SRAMs rests on their
 typical-only view and is an estimate.
 
@@ -286,7 +293,7 @@ The clean build of record 050 gave the same layout and figures, and
 
 Release 1.0's figures (runs 025 to 029, commit `cdd2e3a`) are in the cost
 table above and in run record 025. Run commits: 041 `2b8c61b`, 042
-`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 053 `bf9a327`, 054 `a9f6db6`, 055 `6e51220`, 056 to 060 `ee2fd67`, 061 `53f39c5`, 062 `b3ec776`, 063 and 064 `8994098`, 030 and 031 `ae221ca`, 032
+`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 053 `bf9a327`, 054 `a9f6db6`, 055 `6e51220`, 056 to 060 `ee2fd67`, 061 `53f39c5`, 062 `b3ec776`, 063 and 064 `8994098`, 065 to 073 `fdba65b`, 074 and 075 `ab6a185`, 076 and 077 `f71aeb8`, 030 and 031 `ae221ca`, 032
 and 033 `af31702`, 034 to 036 `81fc86e`, 037 to 040 `591b06c`
 (`runs/runs.csv`).
 
@@ -339,6 +346,10 @@ Closed:
   made on the working build of the same commit, whose third-revision files
   the clean build reproduces byte for byte.
 
+- Release 2.0: `make signoff` from a clean checkout builds all four
+  revisions (status 0, 160 minutes) and signs off each, and `--release`
+  passes on `rdfe_lp` (runs 076 and 077, run record 076). The three missed
+  targets stay open as rows of the project's own.
 - The low-power revision's sources, gated synthesis with the enable
   budget check, the clipping proof and its wrong clippings, the layout in
   the base's footprint with its own checks, the scan shift check of the
