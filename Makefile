@@ -24,6 +24,7 @@ include flow/masks.mk
 include lp/lp.mk
 include lp/reports.mk
 include lp/trials.mk
+include fast/fast.mk
 
 # CHECKS
 ci:

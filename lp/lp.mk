@@ -43,9 +43,10 @@ LP_GATE_BUDGET_NS := 0.63
 
 lp-synth: $(LP_SYNTH)/rdfe.v
 
-# One pass into $(1), with the banks of list $(2) kept ungated
+# One pass into $(1), with the banks of list $(2) kept ungated, under the
+# synthesis constraints $(3) (the low-power revision's if empty)
 lp_synth_pass = mkdir -p $(1) && FINGERS=$(FINGERS) THREADS=$(THREADS) $(SYNTH_RUN) tools/synth_lp.tcl $(LP_SRC)/files.f \
-  $(SRAM_LIB) $(1) $(LP_SYNTH_SDC) $(2) > $(1)/synth.log 2>&1 && grep -E 'FLOW-040|SEQ-011' $(1)/synth.log \
+  $(SRAM_LIB) $(1) $(or $(3),$(LP_SYNTH_SDC)) $(2) > $(1)/synth.log 2>&1 && grep -E 'FLOW-040|SEQ-011' $(1)/synth.log \
   || { tail -20 $(1)/synth.log; exit 1; }
 
 # The budget check of the netlist in $(1), at a budget of $(2) ns

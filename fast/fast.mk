@@ -1,0 +1,161 @@
+# 100 MHZ GRADE (rdfe_fast)
+# A faster grade of the low-power revision: the same function, ports,
+# footprint and test interface, laid out anew for a 10.000 ns core clock
+# and a 20.000 ns AXI clock. The sources are the low-power revision's
+# copies; a stage cut in the weight estimator would be fast/rtl.patch on
+# those copies.
+FAST_DIR := $(BUILD)/fast
+FAST_SDC := constraints/fast/rdfe_func_fast.sdc
+FAST_SYNTH_SDC := constraints/fast/rdfe_synth_fast.sdc
+FAST_SDC_FILES := $(FAST_SDC) $(FAST_SYNTH_SDC) constraints/rdfe_common.sdc constraints/rdfe_shift.sdc \
+  /opt/signoff/sdc.tcl
+
+# SYNTHESIS
+# The low-power revision's synthesis with its gating, timed at 10.000 ns. As
+# in that revision, the banks of any gate whose enable misses the 0.63 ns
+# budget keep their multiplexers in a second pass, which must leave no miss.
+FAST_SYNTH := $(FAST_DIR)/synth
+
+.PHONY: fast-synth
+
+fast-synth: $(FAST_SYNTH)/rdfe.v
+
+$(FAST_SYNTH)/rdfe.v: $(LP_SRC)/patched tools/synth_lp.tcl $(FAST_SDC_FILES) $(SRAM_LIB) $(SYNTH_DIR)/fingers \
+    lp/gate_budget.tcl
+	rm -rf $(FAST_SYNTH) && mkdir -p $(FAST_SYNTH)
+	$(call lp_synth_pass,$(FAST_SYNTH)/pass1,,$(FAST_SYNTH_SDC))
+	$(call fast_gate_budget,$(FAST_SYNTH)/pass1,$(LP_GATE_BUDGET_NS))
+	if test -s $(FAST_SYNTH)/pass1/misses.txt; then \
+	  $(call lp_synth_pass,$(FAST_SYNTH)/pass2,$(FAST_SYNTH)/pass1/misses.txt,$(FAST_SYNTH_SDC)); \
+	  $(call fast_gate_budget,$(FAST_SYNTH)/pass2,$(LP_GATE_BUDGET_NS)); \
+	  ! test -s $(FAST_SYNTH)/pass2/misses.txt || { echo "enables still over budget after the second pass"; exit 1; }; \
+	  ln -sfn pass2 $(FAST_SYNTH)/final; \
+	else ln -sfn pass1 $(FAST_SYNTH)/final; fi
+	cp -r $(FAST_SYNTH)/final/. $(FAST_SYNTH)/
+	rm -f $(FAST_SYNTH)/misses.txt
+
+# LAYOUT STAGES
+# One set of rules lays out a netlist in a folder of its own, so that the
+# trial and the grade share them: FL_DIR, FL_NETLIST and FL_CTS name the
+# folder, the netlist and the clock-tree script, and a caller sets them on
+# make's command line. Each stage reruns when the content of its inputs
+# changes. The floorplan holds the base's die height and exact pin shapes,
+# as the low-power revision's does.
+FL_DIR ?= $(FAST_DIR)/pnr
+FL_NETLIST ?= $(FAST_DIR)/synth/rdfe.v
+FL_CTS ?= lp/cts.tcl
+FL_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FL_DIR) FLOW_NETLIST=$(FL_NETLIST) FLOW_SDC=$(FAST_SDC) \
+  SRAM_LEF=$(FLOW_DIR)/sram.lef SRAM_LIB=$(SRAM_LIB)
+FL_HELD := FLOORPLAN_DIE_HEIGHT=$$(awk '$$1 == "die_um" { print $$3 }' $(FLOW_DIR)/1_floorplan.txt) \
+  FLOORPLAN_PINS=$(FL_DIR)/base_pins.tcl
+
+define fl_stage
+	$(FL_ENV) $(2) $(PNR_RUN) $(1) > $(FL_DIR)/$(3).log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(FL_DIR)/$(3).log | tail -5; echo "stage $(3) failed, see $(FL_DIR)/$(3).log"; exit 1; }
+endef
+
+FL_FLOORPLAN_INPUTS := $(FL_NETLIST) $(FAST_SDC_FILES) $(FLOW_DIR)/sram.lef $(SRAM_LIB) $(FLOW_DIR)/1_floorplan.txt \
+  $(FL_DIR)/base_pins.tcl flow/common.tcl flow/spare_pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/check_macros.tcl
+FL_PLACE_INPUTS := $(FL_DIR)/1_floorplan.odb $(FAST_SDC_FILES) flow/common.tcl flow/spare_pins.tcl flow/scan.tcl \
+  flow/scan_swap.tcl flow/scan_stitch.tcl lp/scan.tcl lp/scan_gates.tcl flow/place.tcl flow/spares.tcl \
+  flow/check_macros.tcl
+FL_CTS_INPUTS := $(FL_DIR)/3_place.odb $(FAST_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl \
+  flow/corners.tcl $(FL_CTS)
+
+FL_ROUTE_INPUTS := $(FL_DIR)/4_cts.odb $(FAST_SDC_FILES) $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl \
+  flow/corners.tcl flow/route.tcl
+FL_FINAL_INPUTS := $(FL_DIR)/5_route.odb $(FLOW_DIR)/sram.lef $(SRAM_LIB) flow/common.tcl flow/spare_pins.tcl \
+  flow/final.tcl flow/check_macros.tcl
+
+.PHONY: fl-place fl-cts fl-route fl-final fl-classes
+
+fl-place: $(FL_DIR)/3_place.odb
+fl-cts: $(FL_DIR)/4_cts.odb
+fl-route: $(FL_DIR)/5_route.odb
+fl-final: $(FL_DIR)/6_final.odb $(FL_DIR)/6_final.gds
+fl-classes: $(FL_DIR)/classes_3_place.tsv $(FL_DIR)/classes_4_cts.tsv
+
+$(FL_DIR)/base_pins.tcl: $(FLOW_DIR)/1_floorplan.odb lp/base_pins.py
+	mkdir -p $(@D)
+	python3 lp/base_pins.py $(FLOW_DIR)/1_floorplan.def $@
+
+$(FL_DIR)/1_floorplan.sum: $(FL_FLOORPLAN_INPUTS) flow-sums
+	$(call content_sum,$(FL_FLOORPLAN_INPUTS))
+
+$(FL_DIR)/1_floorplan.odb: $(FL_DIR)/1_floorplan.sum
+	$(call fl_stage,flow/floorplan.tcl,$(FL_HELD),1_floorplan)
+
+$(FL_DIR)/3_place.sum: $(FL_PLACE_INPUTS) flow-sums
+	$(call content_sum,$(FL_PLACE_INPUTS))
+
+$(FL_DIR)/3_place.odb: $(FL_DIR)/3_place.sum
+	$(call fl_stage,lp/scan.tcl,,2_scan)
+	$(call fl_stage,flow/place.tcl,,3_place)
+
+$(FL_DIR)/4_cts.sum: $(FL_CTS_INPUTS) flow-sums
+	$(call content_sum,$(FL_CTS_INPUTS))
+
+$(FL_DIR)/4_cts.odb: $(FL_DIR)/4_cts.sum
+	$(call fl_stage,$(FL_CTS),,4_cts)
+
+$(FL_DIR)/5_route.sum: $(FL_ROUTE_INPUTS) flow-sums
+	$(call content_sum,$(FL_ROUTE_INPUTS))
+
+$(FL_DIR)/5_route.odb: $(FL_DIR)/5_route.sum
+	$(call fl_stage,flow/route.tcl,,5_route)
+
+$(FL_DIR)/6_final.sum: $(FL_FINAL_INPUTS) flow-sums
+	$(call content_sum,$(FL_FINAL_INPUTS))
+
+$(FL_DIR)/6_final.odb: $(FL_DIR)/6_final.sum
+	$(call fl_stage,flow/final.tcl,,6_final)
+
+$(FL_DIR)/6_final.gds: $(FL_DIR)/6_final.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
+	  -rd lefs="$(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/sram.lef)" \
+	  -rd cells="$(GDS_CELLS)" -rd def=$(FL_DIR)/6_final.def -rd top=rdfe -rd out=$(FL_DIR)/6_final.tmp.gds \
+	  > $(FL_DIR)/6_final_gds.log 2>&1 || { tail -5 $(FL_DIR)/6_final_gds.log; exit 1; }
+	mv $(FL_DIR)/6_final.tmp.gds $@
+
+# SLACK BY PATH CLASS
+# Every constrained endpoint at the slow corner, classed by its ends, with
+# the worst path of each class taken apart (fast/classes.tcl).
+$(FL_DIR)/classes_%.tsv: $(FL_DIR)/%.odb fast/classes.tcl flow/common.tcl flow/corners.tcl
+	$(call fl_stage,fast/classes.tcl,CLASS_STAGE=$*,classes_$*)
+
+# TRIAL AT 10.000 NS
+# The low-power revision's sources and synthesis script with its gating,
+# under the grade's constraints, placed with scan flops and gates, and its
+# clock tree (lp/cts.tcl) built. The slack of each path class is read at
+# placement (ideal clocks) and after the tree (propagated clocks, with the
+# tree's repair).
+FAST_TRIAL := $(FAST_DIR)/trial
+FAST_TRIAL_SYNTH := $(FAST_TRIAL)/synth
+
+.PHONY: fast-trial fast-trial-synth
+
+fast-trial-synth: $(FAST_TRIAL_SYNTH)/rdfe.v
+
+$(FAST_TRIAL_SYNTH)/rdfe.v: $(LP_SRC)/patched tools/synth_lp.tcl $(FAST_SDC_FILES) $(SRAM_LIB) $(SYNTH_DIR)/fingers \
+    lp/gate_budget.tcl
+	rm -rf $(FAST_TRIAL_SYNTH) && mkdir -p $(FAST_TRIAL_SYNTH)
+	$(call lp_synth_pass,$(FAST_TRIAL_SYNTH)/pass1,,$(FAST_SYNTH_SDC))
+	$(call fast_gate_budget,$(FAST_TRIAL_SYNTH)/pass1,$(LP_GATE_BUDGET_NS))
+	! test -s $(FAST_TRIAL_SYNTH)/pass1/misses.txt || { echo "enables over budget in the trial"; exit 1; }
+	cp -r $(FAST_TRIAL_SYNTH)/pass1/. $(FAST_TRIAL_SYNTH)/
+
+fast-trial: $(FAST_TRIAL_SYNTH)/rdfe.v
+	$(MAKE) fl-classes FL_DIR=$(FAST_TRIAL)/pnr FL_NETLIST=$(FAST_TRIAL_SYNTH)/rdfe.v FL_CTS=lp/cts.tcl
+
+# The enable budget check of lp/gate_budget.tcl against the grade's clock
+fast_gate_budget = GATE_NETLIST=$(1)/rdfe.v GATE_SDC=$(FAST_SDC) GATE_BUDGET=$(2) GATE_OUT=$(1) SRAM_LIB=$(SRAM_LIB) \
+  $(call pnr_run_threads,4) lp/gate_budget.tcl > $(1)/budget.log 2>&1 && tail -1 $(1)/budget.log \
+  || { tail -5 $(1)/budget.log; exit 1; }
+
+# THE GRADE'S LAYOUT
+FAST_PNR := $(FAST_DIR)/pnr
+
+.PHONY: fast-final
+
+fast-final: $(FAST_SYNTH)/rdfe.v
+	$(MAKE) fl-final fl-classes FL_DIR=$(FAST_PNR) FL_NETLIST=$(FAST_SYNTH)/rdfe.v
