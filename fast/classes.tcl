@@ -3,8 +3,9 @@
 # and CLASS_STAGE (3_place, 4_cts, 5_route or 6_final) set. Placement is
 # timed with ideal clocks and placement wires; later stages with the
 # propagated tree, and the routed stages with the stage's own extraction
-# where it wrote one. Writes classes_STAGE.tsv (one row a class) and
-# classes_STAGE.rpt (the worst path of each class).
+# where it wrote one, or CLASS_SPEF where that is set. Writes
+# classes_STAGE.tsv (one row a class) and classes_STAGE.rpt (the worst path
+# of each class) to FLOW_DIR, or to CLASS_OUT where that is set.
 source flow/common.tcl
 
 set stage $::env(CLASS_STAGE)
@@ -19,7 +20,10 @@ read_constraints $::env(FLOW_SDC)
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
-if {[file exists $out/$stage.spef] && $stage ne "3_place" && $stage ne "4_cts"} {
+if {[info exists ::env(CLASS_SPEF)]} {
+  read_spef $::env(CLASS_SPEF)
+  set wires "extracted ([file tail $::env(CLASS_SPEF)])"
+} elseif {[file exists $out/$stage.spef] && $stage ne "3_place" && $stage ne "4_cts"} {
   read_spef $out/$stage.spef
   set wires "extracted ($stage.spef)"
 } else {
@@ -67,10 +71,10 @@ proc path_class {path_end} {
 
 # PATH BREAKDOWN
 # Cells and their delay, wire delay, the clock arrivals at both ends (late
-# at launch, early at capture) and the part of those arrivals that the 5%
-# clock-path derates add before the common-path credit.
+# at launch, early at capture; none with ideal clocks) and the part of those
+# arrivals that the 5% clock-path derates add before the common-path credit.
 proc clock_arrival {pin side} {
-  if {$pin eq "NULL" || [get_property $pin is_port]} {
+  if {!$::tree || $pin eq "NULL" || [get_property $pin is_port]} {
     return 0.0
   }
   foreach clock_pin [get_pins -of_objects [get_property $pin instance]] {
@@ -137,10 +141,11 @@ foreach path_end $path_ends {
   }
 }
 
-set table [open $out/classes_$stage.tsv w]
+set report_dir [expr {[info exists ::env(CLASS_OUT)] ? $::env(CLASS_OUT) : $out}]
+set table [open $report_dir/classes_$stage.tsv w]
 puts $table "# $stage at the slow corner, [expr {$tree ? {propagated clocks} : {ideal clocks}}], wires by $wires"
 puts $table "class\tendpoints\tfailing\tworst_ns\ttns_ns\tstart\tend\tcells\tcell_ns\twire_ns\tlaunch_ns\tcapture_ns\tclock_derate_ns"
-set report $out/classes_$stage.rpt
+set report $report_dir/classes_$stage.rpt
 file delete $report
 foreach class $classes {
   if {![dict exists $worst $class]} {
@@ -161,4 +166,4 @@ foreach class $classes {
     -fields {input_pins slew cap fanout} -digits 3]
 }
 close $table
-puts "wrote $out/classes_$stage.tsv"
+puts "wrote $report_dir/classes_$stage.tsv"

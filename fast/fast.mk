@@ -159,3 +159,102 @@ FAST_PNR := $(FAST_DIR)/pnr
 
 fast-final: $(FAST_SYNTH)/rdfe.v
 	$(MAKE) fl-final fl-classes FL_DIR=$(FAST_PNR) FL_NETLIST=$(FAST_SYNTH)/rdfe.v
+
+# TRUNK TRIAL
+# The planned trunk (fast/trunk.tcl) on the grade's netlist, in a folder of
+# its own, routed so that its tree can be measured as the grade's is.
+.PHONY: fast-trial-trunk
+
+fast-trial-trunk: $(FAST_SYNTH)/rdfe.v
+	$(MAKE) fl-route fl-classes FL_DIR=$(FAST_DIR)/trunk/pnr FL_NETLIST=$(FAST_SYNTH)/rdfe.v FL_CTS=fast/trunk.tcl
+
+# HELD FLOORPLAN AND SCAN
+# The low-power revision's own checks on the grade's layout, each with its
+# failing case: the macro field against the flow's plan, the grid below met5
+# against the base, the spare plan's count, bins and bound, and the scan
+# shift of the gated netlist. The frozen check of sign-off holds the rest.
+FAST_CHECK_DIR := $(FAST_DIR)/checks
+FAST_CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  --lef $(FLOW_DIR)/sram.lef --floorplan $(FAST_PNR)/1_floorplan.def --flow flow --held-outline
+FAST_CHECK_SPARES = python3 scripts/check_spares.py --plan $(FAST_PNR)/3_spares.txt \
+  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(FLOW_DIR)/sram.lef \
+  --modules $(SPARE_MODULES) --bound $(SPARE_BOUND_UM)
+
+.PHONY: fast-checks fast-check-floorplan fast-check-floorplan-test fast-check-grid fast-check-grid-test \
+  fast-check-spares fast-check-spares-test fast-check-scan fast-check-scan-test
+
+fast-checks: fast-check-floorplan fast-check-floorplan-test fast-check-grid fast-check-grid-test fast-check-spares \
+  fast-check-spares-test fast-check-scan fast-check-scan-test
+
+fast-check-floorplan:
+	mkdir -p $(FAST_CHECK_DIR)
+	$(FAST_CHECK_FLOORPLAN) --placed $(FAST_PNR)/3_place.def > $(FAST_CHECK_DIR)/floorplan.txt \
+	  || { cat $(FAST_CHECK_DIR)/floorplan.txt; exit 1; }
+	grep -E '^NOTE|passed' $(FAST_CHECK_DIR)/floorplan.txt
+
+fast-check-floorplan-test:
+	mkdir -p $(FAST_CHECK_DIR)
+	sed -E '/u_sram_b0_even[./]u_macro /s/\) N /) S /' $(FAST_PNR)/3_place.def > $(FAST_CHECK_DIR)/turned_macro.def
+	! cmp -s $(FAST_PNR)/3_place.def $(FAST_CHECK_DIR)/turned_macro.def
+	! $(FAST_CHECK_FLOORPLAN) --placed $(FAST_CHECK_DIR)/turned_macro.def > $(FAST_CHECK_DIR)/turned_macro.out 2>&1
+	grep -q 'orientation' $(FAST_CHECK_DIR)/turned_macro.out
+	@echo "fast-check-floorplan rejects the turned macro"
+
+fast-check-grid:
+	$(COMPARE_GRID) $(FLOW_DIR)/6_final.def $(FAST_PNR)/6_final.def
+
+fast-check-grid-test:
+	mkdir -p $(FAST_CHECK_DIR)
+	python3 scripts/compare_grid.py --net VPWR --net VGND --shift-strap met4 $(FAST_PNR)/6_final.def \
+	  $(FAST_CHECK_DIR)/shifted_strap.def
+	! $(COMPARE_GRID) $(FLOW_DIR)/6_final.def $(FAST_CHECK_DIR)/shifted_strap.def > $(FAST_CHECK_DIR)/shifted_strap.out 2>&1
+	grep -q '^DIFFERS V[A-Z]* met4' $(FAST_CHECK_DIR)/shifted_strap.out
+	@echo "fast-check-grid rejects the shifted strap"
+
+fast-check-spares:
+	mkdir -p $(FAST_CHECK_DIR)
+	$(FAST_CHECK_SPARES) --def $(FAST_PNR)/6_final.def --netlist $(FAST_PNR)/6_final.v --map $(FAST_PNR)/spare_map.csv \
+	  > $(FAST_CHECK_DIR)/spares.txt || { cat $(FAST_CHECK_DIR)/spares.txt; exit 1; }
+	grep -E '^(SPARES|FAIL)|largest' $(FAST_CHECK_DIR)/spares.txt
+	sed -n '2,3p;5p' $(FLOW_DIR)/3_spares.txt > $(FAST_CHECK_DIR)/base_plan.txt
+	sed -n '2,3p;5p' $(FAST_PNR)/3_spares.txt | diff $(FAST_CHECK_DIR)/base_plan.txt -
+
+fast-check-spares-test:
+	mkdir -p $(FAST_CHECK_DIR)
+	$(FAST_CHECK_SPARES) --def $(FAST_PNR)/6_final.def --netlist $(FAST_PNR)/6_final.v --make-fault move \
+	  --make-fault-out $(FAST_CHECK_DIR)/spare_moved.def
+	! $(FAST_CHECK_SPARES) --def $(FAST_CHECK_DIR)/spare_moved.def --netlist $(FAST_PNR)/6_final.v \
+	  > $(FAST_CHECK_DIR)/spare_moved.out 2>&1
+	grep -q '^FAIL  every spare within' $(FAST_CHECK_DIR)/spare_moved.out
+	@echo "fast-check-spares rejects the moved spare"
+
+fast-check-scan:
+	$(MAKE) check-scan SCAN_NETLIST=$(FAST_PNR)/6_final.v CHECK_DIR=$(FAST_CHECK_DIR)
+
+fast-check-scan-test: lp/tie_test_enable.py
+	rm -rf $(FAST_CHECK_DIR)/gate_test && mkdir -p $(FAST_CHECK_DIR)/gate_test
+	python3 lp/tie_test_enable.py $(FAST_PNR)/6_final.v $(FAST_CHECK_DIR)/gate_test/tied.v
+	test $$(diff $(FAST_PNR)/6_final.v $(FAST_CHECK_DIR)/gate_test/tied.v | grep -c '^>') -eq 1
+	! $(MAKE) check-scan SCAN_NETLIST=$(FAST_CHECK_DIR)/gate_test/tied.v CHECK_DIR=$(FAST_CHECK_DIR)/gate_test \
+	  > $(FAST_CHECK_DIR)/gate_test/check.out 2>&1
+	grep '^FAULT chain' $(FAST_CHECK_DIR)/gate_test/check.out
+	@echo "the shift check rejects the netlist with one gate's test enable tied low"
+
+# FIGURES
+# The grade's clock figures from its routed layout with the slow parasitics
+# of its whole sign-off run, its gated share on the final netlist with the
+# low-power revision's reasons, and its logic power by unit.
+.PHONY: fast-figures fast-gating-report
+
+fast-gating-report:
+	$(MAKE) lp-gating-report LP_GATING_NETLIST=$(FAST_PNR)/6_final.v LP_GATING_REASONS=lp/ungated_lp.csv \
+	  LP_GATING_OUT=$(FAST_DIR)/gating
+
+fast-figures: fast-gating-report
+	$(MAKE) lp-clock-figures LP_FIG_DEF=$(FAST_PNR)/6_final.def LP_FIG_SDC=$(FAST_SDC) \
+	  LP_FIG_SPEF=$(BUILD)/signoff/rdfe_fast/parasitics/ss_100C_1v60.spef LP_FIG_OUT=$(FAST_DIR)/clocks
+	mkdir -p $(FAST_DIR)/classes
+	$(call fl_stage,fast/classes.tcl,CLASS_STAGE=6_final CLASS_OUT=$(FAST_DIR)/classes \
+	  CLASS_SPEF=$(BUILD)/signoff/rdfe_fast/parasitics/ss_100C_1v60.spef,../classes/classes_6_final)
+	$(MAKE) lp-power-by-unit LP_PBU_NETLIST=$(FAST_PNR)/6_final.v \
+	  LP_PBU_TABLE=$(BUILD)/signoff/rdfe_fast/power/instances.tsv LP_PBU_OUT=$(FAST_DIR)/power_by_unit.txt

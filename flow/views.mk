@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # REV=base takes the first revision's routed layout, REV=eco the layout of
-# the timing ECO, REV=meco that of the metal-only change and REV=lp the
-# low-power revision's layout. Each
+# the timing ECO, REV=meco that of the metal-only change, REV=lp the
+# low-power revision's layout and REV=fast the 100 MHz grade's. Each
 # revision's views go to a folder of their own.
 REV ?= base
 VIEWS_DIR := $(BUILD)/views/$(REV)
@@ -18,8 +18,11 @@ VIEWS_SDC_func := constraints/eco/rdfe_func_eco.sdc
 else ifeq ($(REV),lp)
 VIEWS_LAYOUT := $(BUILD)/lp/pnr/6_final
 VIEWS_SDC_func := constraints/eco/rdfe_func_eco.sdc
+else ifeq ($(REV),fast)
+VIEWS_LAYOUT := $(BUILD)/fast/pnr/6_final
+VIEWS_SDC_func := constraints/fast/rdfe_func_fast.sdc
 else
-$(error REV is base, eco, meco or lp, not $(REV))
+$(error REV is base, eco, meco, lp or fast, not $(REV))
 endif
 VIEWS_SDC_shift := constraints/rdfe_shift.sdc
 VIEWS_SDC_FILES := constraints/rdfe_common.sdc /opt/signoff/sdc.tcl

@@ -1,0 +1,86 @@
+include = ["signoff/rdfe.limits.toml", "signoff/rdfe_power.toml"]
+design = "design_fast.json"
+patience = 3
+related_clocks = [["core_clk", "axi_clk"]]
+
+# The layout judged: the grade's final DEF and its GDS
+[vars]
+layout = "build/fast/pnr/6_final"
+
+[files]
+synth = "build/fast/synth/rdfe.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# 100 MHZ GRADE
+[[goal]]
+figure = "period_ns"
+max = 10.0
+
+[[goal]]
+figure = "period_axi_aclk_ns"
+max = 20.0
+
+[frozen]
+start = "build/pnr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["met5"]
+reason = "the grade is a new layout in the base's footprint: ports, pin shapes and order, die and core, and the met5 straps of the grid stay as in the base"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fast/rdfe_func_fast.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdfe_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/pnr/sram.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan, the inferred clock gates take scan_en as test enable, and the chains are stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters a two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "in test mode the synchronizers are bypassed and the tester holds both resets inactive during shift"
+
+# SRAM PIN LIMITS
+[[timing.macro_pin]]
+name = ["u_sram_b*.u_macro/addr0", "u_sram_b*.u_macro/addr1", "u_sram_b*.u_macro/wmask0"]
+reason = "the SRAM's 0.04 ns limit is the last index of its tables and no cell meets it; the SDC's design limit of 0.5 ns holds these pins"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words on word addresses, so the byte offset of both AXI addresses is not decoded"
+
+# GENERATED SETTINGS
+[[rebuilt]]
+committed = "signoff/rdfe_power.toml"
+built = "build/pnr/rdfe_power.toml"
+
+# FAULTS
+# The frozen demapper loads -32, which the patched bench never expects.
+[[fault]]
+name = "frozen_demapper"
+build = "cp rtl/rdfe_demapper.sv build/lp/src/rtl/"
+fails = "bench"
