@@ -10,10 +10,12 @@ LP_DEMAPPER_JOB := tools/lp_demapper_eq.yaml.in
 
 # BLOCK NETLIST
 # Netlist of the file list $(2) in $(1)/synth, made by the low-power synthesis
-# in one pass, then copied with its hints to $(1)/in
+# in one pass under the synthesis constraints $(3) (the low-power revision's
+# if empty), then copied with its hints to $(1)/in
 define lp_block_netlist
 	mkdir -p $(1)/synth $(1)/in
-	FINGERS=$(FINGERS) THREADS=$(LP_PROOF_THREADS) $(SYNTH_RUN) tools/synth_lp.tcl $(2) $(SRAM_LIB) $(1)/synth $(LP_SYNTH_SDC) \
+	FINGERS=$(FINGERS) THREADS=$(LP_PROOF_THREADS) $(SYNTH_RUN) tools/synth_lp.tcl $(2) $(SRAM_LIB) $(1)/synth \
+	  $(or $(3),$(LP_SYNTH_SDC)) \
 	  > $(1)/synth/synth.log 2>&1 || { tail -20 $(1)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040|SEQ-011' $(1)/synth/synth.log
 	$(call lp_block_inputs,$(1),$(1)/synth)
