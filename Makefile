@@ -37,13 +37,15 @@ early: $(BUILD)/pnr/3_place.odb
 	signoff run signoff/rdfe.toml --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early
 
 # SIGN-OFF
-# The four revisions from the sources: the first to GDS, the ECO rounds of
-# the second and its GDS, the metal-only stage of the third with its
-# patched sources, cases and synthesis, the low-power layout, the project's
-# own checks and the hand-off views of each, then one whole sign-off run
-# for each revision, one after the other, and the clock and gating figures
-# and the logic power by unit of the third and low-power revisions.
-signoff: final eco meco meco-synth meco-cases lp-synth lp-final $(BUILD)/pnr/rdfe_power.toml
+# The five layouts from the sources: the first revision to GDS, the ECO
+# rounds of the second and its GDS, the metal-only stage of the third with
+# its patched sources, cases and synthesis, then the low-power revision and
+# the 100 MHz grade side by side. The project's own checks, proofs and
+# hand-off views of each follow, then one whole sign-off run for each, one
+# after the other, and the clock, gating and power figures of the last
+# three.
+signoff: final eco meco meco-synth meco-cases lp-synth fast-synth $(BUILD)/pnr/rdfe_power.toml
+	$(MAKE) -j2 lp-final fast-final
 	$(MAKE) clock-report
 	$(MAKE) check-floorplan check-floorplan-test
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/pnr/6_final.v
@@ -63,6 +65,10 @@ signoff: final eco meco meco-synth meco-cases lp-synth lp-final $(BUILD)/pnr/rdf
 	$(MAKE) -j2 lp-proof THREADS=4
 	$(MAKE) -j2 lp-proof-test THREADS=4
 	$(MAKE) views views-readback REV=lp
+	$(MAKE) fast-checks fast-gating-report
+	$(MAKE) -j2 fast-proof THREADS=4
+	$(MAKE) -j2 fast-proof-test THREADS=4
+	$(MAKE) views views-readback REV=fast
 	signoff run signoff/rdfe.toml --out $(BUILD)/signoff/rdfe
 	signoff run signoff/rdfe_eco.toml --out $(BUILD)/signoff/rdfe_eco
 	signoff run signoff/rdfe_meco.toml --out $(BUILD)/signoff/rdfe_meco
@@ -71,6 +77,8 @@ signoff: final eco meco meco-synth meco-cases lp-synth lp-final $(BUILD)/pnr/rdf
 	$(MAKE) lp-power-by-unit LP_PBU_NETLIST=$(MECO_LAYOUT)/final.v \
 	  LP_PBU_TABLE=$(BUILD)/signoff/rdfe_meco/power/instances.tsv LP_PBU_OUT=$(BUILD)/lp/power_by_unit/meco.txt
 	$(MAKE) lp-power-by-unit lp-power-by-unit-test
+	signoff run signoff/rdfe_fast.toml --out $(BUILD)/signoff/rdfe_fast
+	$(MAKE) fast-figures
 
 # POWER FEED POINTS
 # The sign-off configuration includes the feed points of the current

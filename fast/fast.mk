@@ -160,6 +160,9 @@ FAST_PNR := $(FAST_DIR)/pnr
 fast-final: $(FAST_SYNTH)/rdfe.v
 	$(MAKE) fl-final fl-classes FL_DIR=$(FAST_PNR) FL_NETLIST=$(FAST_SYNTH)/rdfe.v
 
+# PROOF
+include fast/proof.mk
+
 # TRUNK TRIAL
 # The planned trunk (fast/trunk.tcl) on the grade's netlist, in a folder of
 # its own, routed so that its tree can be measured as the grade's is.
@@ -244,7 +247,7 @@ fast-check-scan-test: lp/tie_test_enable.py
 # The grade's clock figures from its routed layout with the slow parasitics
 # of its whole sign-off run, its gated share on the final netlist with the
 # low-power revision's reasons, and its logic power by unit.
-.PHONY: fast-figures fast-gating-report
+.PHONY: fast-figures fast-gating-report fast-classes-lp
 
 fast-gating-report:
 	$(MAKE) lp-gating-report LP_GATING_NETLIST=$(FAST_PNR)/6_final.v LP_GATING_REASONS=lp/ungated_lp.csv \
@@ -256,5 +259,17 @@ fast-figures: fast-gating-report
 	mkdir -p $(FAST_DIR)/classes
 	$(call fl_stage,fast/classes.tcl,CLASS_STAGE=6_final CLASS_OUT=$(FAST_DIR)/classes \
 	  CLASS_SPEF=$(BUILD)/signoff/rdfe_fast/parasitics/ss_100C_1v60.spef,../classes/classes_6_final)
+	$(MAKE) fast-classes-lp
 	$(MAKE) lp-power-by-unit LP_PBU_NETLIST=$(FAST_PNR)/6_final.v \
 	  LP_PBU_TABLE=$(BUILD)/signoff/rdfe_fast/power/instances.tsv LP_PBU_OUT=$(FAST_DIR)/power_by_unit.txt
+
+# The low-power revision's slack by the same classes, from its routed layout
+# and the slow parasitics of its own whole sign-off run
+LP_CLASS_SPEF ?= $(BUILD)/signoff/rdfe_lp/parasitics/ss_100C_1v60.spef
+
+fast-classes-lp:
+	mkdir -p $(FAST_DIR)/classes_lp
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(LP_PNR) FLOW_SDC=$(ECO_SDC) SRAM_LEF=$(FLOW_DIR)/sram.lef SRAM_LIB=$(SRAM_LIB) \
+	  CLASS_STAGE=6_final CLASS_OUT=$(FAST_DIR)/classes_lp CLASS_SPEF=$(LP_CLASS_SPEF) \
+	  $(PNR_RUN) fast/classes.tcl > $(FAST_DIR)/classes_lp/classes.log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(FAST_DIR)/classes_lp/classes.log | tail -5; exit 1; }

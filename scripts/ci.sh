@@ -55,6 +55,13 @@ step lp_bench make lp-bench THREADS=4
 step lp_proof_demapper make lp-proof-demapper THREADS=4
 step lp_trial_figures make lp-trial-figures-test
 
+# 100 MHZ GRADE: SYNTHESIS WITH THE ENABLE BUDGET, GATED SHARE, TRIAL TO THE TREE, LATE READ ADDRESS
+step fast_synth make fast-synth
+step fast_gating make lp-gating-report LP_GATING_NETLIST="$BUILD/fast/synth/rdfe.v" LP_GATING_REASONS=lp/ungated_lp.csv \
+  LP_GATING_OUT="$BUILD/fast/gating/synth"
+step fast_trial make fast-trial
+step fast_proof_test make fast-proof-test THREADS=4
+
 echo
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
