@@ -383,3 +383,85 @@ four serious faults were found. Runs are those of the run records.
      - ``make lp-clock-figures`` on the third revision (run record 053) and
        on the low-power revision (run record 062); sign-off's own mean
        arrival agrees within 0.4 ps.
+
+100 MHz grade
+-------------
+
+The plan of the 100 MHz grade (the low-power revision laid out again for a
+10.000 ns core clock, with retiming, register copies and one RTL stage in
+the weight LMS allowed) was reviewed before the work against the locked
+limits, the specification's schedule and the slack by path class of the
+earlier revisions. Five serious faults were found and the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The plan took 3% of the new periods as setup uncertainty (0.300
+       and 0.600 ns), below the locked floors of 0.375 and 0.75 ns. Its
+       SDC fails the constraint check, and a trial on it reads 75 ps too
+       good on every core path.
+     - serious
+     - The grade's constraints keep 0.375 and 0.75 ns, with the 0.1 ns
+       port skew on both crossings, in the trial and in sign-off.
+     - ``constraints/fast/rdfe_func_fast.sdc``; the trial of run record
+       078 (crossings +1.84 and +3.88 ns after the tree); sign-off's
+       ``sdc`` and ``constrained`` checks in run 081.
+   * - H2
+     - The schedule leaves one cycle between the delay write and the next
+       read address at every ``FINGERS``, and the tap pass writes taps 1
+       and 2 at the edge by which b1 must be final. A stage there makes a
+       delay update apply a symbol late, and the LLRs differ the first
+       time a delay moves.
+     - serious
+     - Only the weight LMS may take an RTL stage. The delay update, read
+       addresses, tap pass, DFE read window and combiner-to-slicer cycle
+       take none.
+     - No RTL stage was needed (run record 078), so the grade's sources
+       are the low-power revision's. ``make fast-proof`` proves the
+       netlist equal to them, SRAM pins and ports included, register by
+       register and from both resets; ``make fast-proof-test`` shows a
+       read address one edge late rejected at the SRAM's ``addr1`` pins.
+   * - H3
+     - A stage cut by hand has no register to pair with and no synthesis
+       hints, and whole-block jobs of that kind ended undecided here. A
+       negative copy that delays a stage with spare edges is truly
+       equivalent, so the test could never fail honestly.
+     - serious
+     - Moves and copies are left to synthesis and proved with its hints
+       from both resets; a cut unit is proved alone or not adopted. The
+       negative copy delays a register that reaches an SRAM pin and must
+       end with exit status 1 and a trace, traced to its first differing
+       register.
+     - ``make fast-proof-test``: exit 1 after about 30 s, first difference
+       at ``u_sram_b1_even.u_macro.addr1`` four edges after the reset,
+       behind it the delaying register, which loads
+       ``u_sample_reader.rd_addr`` (``tools/first_difference.py``).
+   * - H4
+     - The plan sold the grade with a 25 Msps front-end. At that rate the
+       512 samples of a branch hold 20.48 us, not the 25.6 us that the
+       specification fixes, and the macro field is held.
+     - serious
+     - The front-end stays at 20 Msps, a sample every five cycles, with
+       eight cycles a symbol.
+     - Integration notes, section Port budgets; the locked bench runs on
+       the grade's sources at 8 cycles a symbol (run 081).
+   * - H5
+     - Synthesis keeps a register behind a clock gate single, so copies
+       of the DFE's decision and tap registers, most of which are gated,
+       would silently not be made, and copies made in the layout have no
+       hints for a paired proof.
+     - serious
+     - A copied bank leaves the gating and is listed in the gating report
+       with that reason; copies come from synthesis and are proved
+       through its hints.
+     - The trial found no wire-bound class (run record 078), so no copy
+       was made. ``make fast-gating-report`` on the grade's final netlist
+       passes with the low-power revision's reasons alone, and the
+       sign-off register check pairs every register (run 081).

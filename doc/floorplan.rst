@@ -640,3 +640,83 @@ placement without its own repair, denser placement and placement priced by
 the workload moved logic power by -0.6 to +0.5 mW, within what a small
 change of the layout moves it (run records 054 and 065,
 ``tools/README.rst``).
+
+100 MHz grade
+-------------
+
+The 100 MHz grade (``rdfe_fast``) is the low-power revision's netlist form
+synthesized for 10.000 ns and laid out again with that revision's stages
+(``fast/fast.mk`` runs them in ``build/fast/pnr``). Floorplan, grid, scan
+architecture and spare plan are held as before, and the same four checks
+hold them, each with its failing copy (``make fast-checks``). Utilization
+at the floorplan is 47.33% of the held core, and 52.5% routed, against the
+low-power revision's 45.93% and 51.0%.
+
+Placement
+~~~~~~~~~
+
+Synthesis at 10.000 ns builds faster arithmetic, 53,497 cells against
+43,952, on the same 5,709 registers and 149 gates. Placement is unchanged:
+the same density of 0.55, timing-driven, no region bounds. The trial (run
+record 078) found every path class logic-bound, with 0.004 to 0.018 ns of
+wire on each worst path, so no register was copied and no unit was
+fenced. After the tree's repair, routing reads +0.065 ns on the flow's own
+extraction and sign-off +0.196 ns, with the tap update and the weight
+multiply as the two tightest classes. Global routing ends 12 tracks over
+the reserve on 11 edges, all with free tracks, mostly on met2 in the
+central gap, and detailed routing leaves no violation.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is the low-power revision's (``lp/cts.tcl``): the builder's,
+balanced at the registers through the gates, clusters of 30 within
+200 um, the double rule on the first three levels, and six delay stages
+ahead of the AXI tree. Its 5% derates cost 0.29 to 0.30 ns of each worst
+path before the common-path credit, about a tenth of the insertion, as
+planned. No skew is spent on timing.
+
+The planned trunk was tried again with each tap's tree built below the
+gates that it drives (``fast/trunk.tcl``, run 079): a root buffer at
+``clk``, a hub in the central band and five taps, with the tap nets, every
+gated net and the AXI clock handed to the builder. The gates then stay
+sinks of their tap's tree, as intended, but the builder balances none of
+the trees against the others. At the clock-tree stage the core registers
+came out at 3.594 ns mean arrival against 2.829 ns for the builder's tree,
+with sinks from 0.882 ns (an SRAM clock pin) to 5.450 ns, so the trunk is
+not used.
+
+Clock figures on the routed layout with sign-off's parasitics at ss,
+late arrivals with the constraints' derates (``make fast-figures``;
+sign-off's midpoint of early and late in brackets):
+
+============================  ======================  ======================
+Figure                        Low-power (run 062)     100 MHz grade (run 081)
+============================  ======================  ======================
+Core registers, mean          2.811 (2.677) ns        3.080 (2.933) ns
+Core registers, latest        2.986 ns                3.257 ns
+Core registers, spread        0.445 (0.424) ns        0.510 (0.485) ns
+SRAM clock pins, mean         2.779 ns                3.060 ns
+Core gate clock pins, mean    2.071 ns                2.306 ns
+AXI registers, mean           2.982 ns                3.080 ns
+Clock buffers and inverters   1007                    1114
+Levels, port to register      13                      13
+Clock wire                    166,909 um              163,036 um
+============================  ======================  ======================
+
+The grade's tree is 0.26 ns deeper and has 107 more buffers and
+inverters, over a placement of 81,113 cells against 64,386 (sign-off's
+count of placed cells).
+
+Power
+~~~~~
+
+Sign-off puts 143.33 mW on the locked workload (run 081), of which 78.80 mW
+is in the SRAMs and 64.54 mW in the logic, against 73.64 and 48.60 mW at
+12.019 ns. ``make fast-figures`` gives the logic's share by class and unit:
+repeaters on data nets take 18.19 mW (14.1 mW in the low-power revision),
+the clock network 11.15 mW and the registers 13.75 mW, and the weight
+estimator's lanes stay first at 16.12 mW (11.36 mW). The workload runs the
+same 16,185 core edges, so its energy is 23.20 uJ against 23.78 uJ, 11.85 nJ
+against 12.15 nJ for each of its 1,957 LLR words. The grid is held, and the
+static drop rises from 0.38% to 0.45% (8.1 mV) of the 3% limit.

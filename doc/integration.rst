@@ -12,8 +12,12 @@ LLRs are clipped to -31..+31, so the FEC decoder never receives
 ``6'b100000`` (interface, *Samples and LLRs*). To the chip the three differ
 in the clock period, in that LLR code and in the timing of four LLR bits
 (*Port budgets*), because pins, outline, power grid, clock tree and cells
-are the same in all of them. Ports and registers are
-described in the interface document (*Coimbra-RDFE interface*).
+are the same in all of them. The low-power revision (release 2.0, run 062)
+is a new layout of the third revision's function at 83.2 MHz with clock
+gates, and the 100 MHz grade (release 3.0) is that revision laid out again
+for a 10.000 ns core clock. Both keep the base's pins, outline, power grid
+and macro field (*Differences between the revisions*). Ports and registers
+are described in the interface document (*Coimbra-RDFE interface*).
 
 Hand-off views
 --------------
@@ -172,6 +176,41 @@ register with its port buffer, as in the first and second revisions. Its
 views (``make views REV=lp``) carry its own clock arrival, so the chip
 times it with those views and not with the third revision's, although the
 function at the pins is the same.
+
+The 100 MHz grade keeps the same shares of its own periods, 10.000 ns on
+``core_clk`` and 20.000 ns on ``axi_clk``, with the same uncertainty
+(0.375 and 0.75 ns) and the same 100 ps bound between the clock ports. In
+absolute terms the chip has less time outside the block:
+
+=============================  ===  ========  ======  ===============  ================
+Ports                          Dir  Clock     Budget  Low-power (ns)   100 MHz grade
+                                                                       (ns)
+=============================  ===  ========  ======  ===============  ================
+``sample_data``,               in   core_clk  40%     4.808            4.000
+``sample_valid``
+``tx_in``                      in   core_clk  50%     6.010            5.000
+``llr_data``, ``llr_valid``    out  core_clk  45%     5.409            4.500
+``tx_out``                     out  core_clk  50%     6.010            5.000
+``s_axi_*`` inputs             in   axi_clk   50%     12.019           10.000
+``s_axi_*`` outputs, ``irq``   out  axi_clk   50%     12.019           10.000
+``scan_en``, ``test_mode``,    in   core_clk  50%     6.010            5.000
+``scan_in``
+``scan_out``                   out  core_clk  50%     6.010            5.000
+``rst_n``                      in   core_clk  50%     6.010            5.000
+``axi_aresetn``                in   axi_clk   50%     12.019           10.000
+=============================  ===  ========  ======  ===============  ================
+
+The grade's front-end stays at 20 Msps. At 100 MHz a sample arrives every
+five ``clk`` cycles, two samples make a symbol, and the block still needs
+eight cycles a symbol, so it idles for two cycles of every ten. The sample
+stream, ``sample_valid`` and the LLR stream therefore look to the chip as
+they do at the lower rates, only with more ``clk`` cycles between pulses.
+A faster front-end is not offered. Each branch keeps 512 samples in two
+macros of 256 words, which is the 25.6 us that the specification requires
+at 20 Msps (*Coimbra-RDFE specification*, Parameters and sizes). At
+25 Msps the same memory would hold only 20.48 us, so start delays above
+about 20 us would be clamped, and the grade keeps the low-power revision's
+macro field.
 
 In scan shift all ports have 50% of 40 ns, which is 20.000 ns. The byte
 offsets ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` are not read inside
@@ -332,3 +371,24 @@ Sign-off                   run 033, PASS           run 036, PASS           run 0
 
 The shorter period costs 0.47 ns on core paths and 0.93 ns on ``axi_clk``
 paths (*Coimbra-RDFE design review*, R11).
+
+The 100 MHz grade (``rdfe_fast``) is the low-power revision laid out anew
+for 10.000 ns. To the chip it differs from that revision in the clock
+periods, the absolute port budgets above, its hand-off views
+(``make views REV=fast``) and the figures below. Function, ports, pin
+shapes, outline, power grid, macro field, spare plan and scan chains are
+the same.
+
+========================  ======================  ======================
+Item                      Low-power revision      100 MHz grade
+========================  ======================  ======================
+``core_clk`` period       12.019 ns               10.000 ns (100 MHz)
+``axi_clk`` period        24.038 ns               20.000 ns
+Sample rate, symbol       20 Msps, 8 cycles       20 Msps, 8 cycles of 10
+Cells                     43,944 synthesized      53,489 synthesized
+Setup slack at ss         +0.461 ns (run 062)     +0.196 ns (run 081)
+Hold slack at ff          +0.074 ns               +0.059 ns
+Power on the workload     122.2 mW                143.3 mW
+Static drop               0.38%                   0.45%
+Sign-off                  run 062, PASS           run 081, PASS
+========================  ======================  ======================

@@ -5,8 +5,8 @@ Runs
 a number of its own, and each such run has a short record beside it. A run
 folded into another run's record says so in its note. ``signoff.csv`` holds
 the figures of the last whole sign-off run of each revision (``rdfe``,
-``rdfe_eco``, ``rdfe_meco`` and ``rdfe_lp``), which the sign-off command compares later
-runs against.
+``rdfe_eco``, ``rdfe_meco``, ``rdfe_lp`` and ``rdfe_fast``), which the sign-off command
+compares later runs against.
 
 Columns of ``runs.csv``:
 
@@ -15,8 +15,8 @@ Column             Meaning
 =================  ============================================================
 run                number of the record
 commit             commit the run was built from
-stage              last stage reached (synthesis, placement, eco, views,
-                   signoff)
+stage              last stage reached (synthesis, placement, cts, eco,
+                   views, checks, signoff)
 fingers            ``FINGERS`` of the run
 cells              synthesized cells, buffers and ties included
 wns_ns, tns_ns     setup slack and total negative slack at ss_100C_1v60
@@ -28,7 +28,8 @@ area_um2           synthesized area with the SRAMs for a synthesis, die area
 utilization_pct    cells, taps and macros over the core after placement
 =================  ============================================================
 
-Placement rows are timed with estimated wires and ideal clocks. Routed rows
+Placement rows are timed with estimated wires and ideal clocks, and cts
+rows with estimated wires and the propagated tree. Routed rows
 use the sign-off command's extraction and propagated clocks. Figures that
 involve the SRAMs rest on their typical-only timing view with a 10% derate,
 so they are estimates.

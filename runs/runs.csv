@@ -76,3 +76,7 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 075,ab6a185,signoff,6,44159,0.495,0.000,0.075,,,4314688,,operand-hold trial of the weight estimator alone: bench passes; 174 gates; 47.62 mW of logic; mean arrival 3.432 ns; skew 0.490 ns; proof exit 1 (difference at s_axi_rdata); not adopted; folded into record 074
 076,f71aeb8,signoff,6,43944,0.461,0.000,0.074,0,0,4314688,51.0,release 2.0: clean checkout make signoff status 0 after 160 min; rdfe 31 rdfe_eco 32 rdfe_meco 33 rdfe_lp 33 passed; first three revisions and low-power layout byte for byte (GDS differ in date stamps only); run record 076
 077,f71aeb8,signoff,6,43944,0.461,0.000,0.074,0,0,4314688,51.0,rdfe_lp --release on the working build of the same sources: SIGNOFF PASS (33 passed); figures as run 062; folded into record 076
+078,dfa48ed,placement,6,53497,-0.131,-1.837,,,,4314688,51.0,100 MHz grade trial: low-power synthesis and layout stages under the 10.000 ns constraints; every path class logic-bound; at placement the LMS product (17 endpoints) and the weight multiply (24) miss by up to 0.131 ns; after the tree +0.286 ns on the placement estimate; run record 078
+079,0fe912f,cts,6,53497,0.188,0.000,0.100,,,4314688,52.7,planned trunk with taps and each gate's tree built below it (fast/trunk.tcl): mean core arrival 3.594 ns against 2.829 ns at the tree stage on the placement estimate; latency 0.882 to 5.450 ns; not used; folded into record 079
+080,0fe912f,signoff,6,53489,0.196,0.000,0.059,0,0,4314688,52.5,100 MHz grade whole sign-off: 32 passed; failed record only (no row for rdfe_fast yet); 143.33 mW; static drop 0.45%; folded into record 079
+081,0fe912f,signoff,6,53489,0.196,0.000,0.059,0,0,4314688,52.5,100 MHz grade whole sign-off with --record; figures as run 080; run record 079

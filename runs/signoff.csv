@@ -27,6 +27,20 @@ rdfe_eco,setup_slack_ns,0.037509
 rdfe_eco,synth_cells,44610
 rdfe_eco,timed_endpoints,29054
 rdfe_eco,wire_length_um,2.68249e+06
+rdfe_fast,bench_cycles_per_symbol,8
+rdfe_fast,cell_area_um2,647332
+rdfe_fast,core_area_um2,4.22148e+06
+rdfe_fast,die_area_um2,4.31469e+06
+rdfe_fast,excepted_endpoints,5258
+rdfe_fast,exceptions,8
+rdfe_fast,hold_slack_ns,0.058745
+rdfe_fast,max_delays_ns,70
+rdfe_fast,period_ns,10
+rdfe_fast,power_mw,143.333
+rdfe_fast,setup_slack_ns,0.195574
+rdfe_fast,synth_cells,53489
+rdfe_fast,timed_endpoints,29282
+rdfe_fast,wire_length_um,3.03125e+06
 rdfe_lp,bench_cycles_per_symbol,8
 rdfe_lp,cell_area_um2,583173
 rdfe_lp,core_area_um2,4.22148e+06

@@ -12,7 +12,9 @@ first revision and 83.2 MHz in the second. The third revision is the second
 with its LLRs clipped symmetrically to -31..+31, a change made in metal
 alone through the spare cells. The low-power revision is a new layout of
 the third revision's function at 83.2 MHz, in the same footprint, with
-clock gates added by synthesis.
+clock gates added by synthesis. The 100 MHz grade is the low-power
+revision synthesized and laid out again for a 10.000 ns core clock, a
+drop-in part with the same function, ports, footprint and test interface.
 
 ![Layout of the second revision without wires](doc/img/rdfe_overview.png)
 
@@ -23,6 +25,88 @@ sample writer (purple) along the south edge and beside the SRAMs. Pins are
 yellow. Cells between registers are coloured by the unit of most of their
 neighbours. Each black square is one of the 84 modules of tied-off spare
 cells, drawn larger than it is (a module is 28.5 x 5.4 um).
+
+## Release 3.0
+
+Release 3.0 is the 100 MHz grade (`rdfe_fast`): the low-power revision's
+sources and gated synthesis timed at 10.000 ns on `core_clk` and 20.000 ns
+on `axi_clk`, laid out again in the base's outline, pins, macro field,
+power grid, spare plan and scan architecture. The setup uncertainty stays
+at the locked floors (0.375 and 0.75 ns) with the 0.1 ns port skew on both
+crossings. Run 081 (commit `0fe912f`) gives `SIGNOFF PASS` with 32 checks
+on `signoff/rdfe_fast.toml`, recorded with `--record`, at +0.196 ns of
+setup and +0.059 ns of hold. Every target of the grade is met. The
+front-end stays at 20 Msps, a sample every five cycles, with eight cycles
+a symbol (`doc/integration.rst`, section Port budgets).
+
+How it is built (`doc/floorplan.rst`, section 100 MHz grade):
+
+- Trial (`make fast-trial`, run record 078): the low-power synthesis and
+  layout stages under the grade's constraints. Every path class is
+  logic-bound, with at most 0.018 ns of wire on its worst path. At
+  placement the LMS product, the weight multiply and two tap-update
+  endpoints miss by up to 0.131 ns, and the tree stage's repair closes
+  them (+0.286 ns). So retiming, register copies and the LMS stage cut
+  stay unused, and the RTL is the low-power revision's.
+- Synthesis (`make fast-synth`): timing-driven at 10.000 ns, 53,497
+  cells against 43,952 at 12.019 ns (locked ceiling 76,000), the same
+  5,709 registers and 149 clock gates; every inferred enable meets the
+  0.63 ns gate budget with at least 3.367 ns to spare, and the gated-share
+  report passes with the low-power revision's reasons.
+- Proof (`make fast-proof`, `tools/README.rst`): the netlist equals the
+  grade's RTL register by register (exit 0, 268 s) and from both resets
+  (exit 0, 25 to 50 s), SRAM pins and ports included. A copy whose read
+  address reaches bank 1 even one edge late fails with a trace (exit 1),
+  and `tools/first_difference.py` traces it to the delaying register at
+  the `addr1` pins four edges after the reset (`make fast-proof-test`).
+- Layout (`make fast-final`): the low-power revision's stages and tree.
+  `make fast-checks` holds the macro field, grid below met5, spare plan
+  and scan shift, each with its failing copy. The planned trunk, tried
+  again with each tap's tree built below its gates, came out at 3.594 ns
+  of mean arrival against 2.829 ns (run 079) and is not used. No ECO
+  stage was needed.
+- Views: `make views REV=fast` builds them, and the read-back agrees with
+  flat timing within 3.7 ps.
+
+Low-power revision against the grade. Low-power figures are from run 062
+(commit `b3ec776`, class slacks from the parasitics of its release run
+077), grade figures from run 081 (commit `0fe912f`) and `make
+fast-figures` on its parasitics. Arrivals are sign-off's midpoint of early
+and late at ss. Power and energy through the SRAMs rest on their
+typical-only view and are estimates.
+
+| Figure | Low-power revision | 100 MHz grade | Target |
+|---|---|---|---|
+| Core and AXI period | 12.019, 24.038 ns | 10.000, 20.000 ns | |
+| Setup at ss, func / shift | +0.461 / +11.123 ns | +0.196 / +9.198 ns | at least 0: met |
+| Hold at ff, func / shift | +0.074 / +0.074 ns | +0.059 / +0.059 ns | passes: met |
+| Best period (period less setup slack) | 11.558 ns | 9.804 ns | reported |
+| LMS product and update | +0.655 ns | +0.447 ns | |
+| Weight multiply | +0.460 ns | +0.212 ns | |
+| Interpolator | +0.713 ns | +0.473 ns | |
+| SRAM read to interpolator | +0.877 ns | +0.498 ns | |
+| DFE feedback sum and slicer | +0.645 ns | +0.526 ns | |
+| Tap update | +0.780 ns | +0.195 ns | |
+| Lock metric | +0.855 ns | +0.362 ns | |
+| Ports | +2.431 ns | +0.885 ns | |
+| core_clk to axi_clk, axi_clk to core_clk | +2.937, +5.901 ns | +1.827, +3.577 ns | passes: met |
+| Synthesized cells | 43,944 | 53,489 | at most 76,000 |
+| Cell area | 583,173 um² | 647,332 um² | |
+| Utilization (routed) | 51.0% | 52.5% | |
+| Wire length | 2,737,623 um | 3,031,248 um | |
+| Mean core register arrival, spread | 2.677, 0.423 ns | 2.933, 0.485 ns | |
+| Clock buffers and inverters, levels | 1007, 13 | 1114, 13 | |
+| Power on the workload (logic, macros) | 122.24 mW (48.60, 73.64) | 143.33 mW (64.54, 78.80) | reported |
+| Energy of the workload, per symbol | 23.78 uJ, 12.15 nJ | 23.20 uJ, 11.85 nJ | reported |
+| Throughput | 8 cycles a symbol | 8 cycles a symbol | 8: met |
+| Static IR drop | 0.38% (6.9 mV) | 0.45% (8.1 mV) | at most 3%: met |
+| Outline, pins, macro field, grid | equal to the base | equal to the base | equal: met |
+| DRC, LVS | 0 markers, clean | 0 markers, clean | |
+
+Energy per symbol is the workload's energy over the 1,957 LLR words that
+it delivers, the same at both periods. The workload runs 16,185 core edges
+in either revision, so it ends 17% sooner at 100 MHz and costs 2.4% less
+energy, though the logic draws 33% more power.
 
 ## Release 2.0
 
@@ -293,7 +377,7 @@ The clean build of record 050 gave the same layout and figures, and
 
 Release 1.0's figures (runs 025 to 029, commit `cdd2e3a`) are in the cost
 table above and in run record 025. Run commits: 041 `2b8c61b`, 042
-`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 053 `bf9a327`, 054 `a9f6db6`, 055 `6e51220`, 056 to 060 `ee2fd67`, 061 `53f39c5`, 062 `b3ec776`, 063 and 064 `8994098`, 065 to 073 `fdba65b`, 074 and 075 `ab6a185`, 076 and 077 `f71aeb8`, 030 and 031 `ae221ca`, 032
+`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 053 `bf9a327`, 054 `a9f6db6`, 055 `6e51220`, 056 to 060 `ee2fd67`, 061 `53f39c5`, 062 `b3ec776`, 063 and 064 `8994098`, 065 to 073 `fdba65b`, 074 and 075 `ab6a185`, 076 and 077 `f71aeb8`, 078 `dfa48ed`, 079 to 081 `0fe912f`, 030 and 031 `ae221ca`, 032
 and 033 `af31702`, 034 to 036 `81fc86e`, 037 to 040 `591b06c`
 (`runs/runs.csv`).
 
@@ -357,6 +441,14 @@ Closed:
   (+0.120 ns) is met; the three missed targets have had at least three
   attempts each (run records 054 and 065).
 
+- The 100 MHz grade (release 3.0): its constraints, the trial with the
+  slack of every path class (run record 078), the timing-driven gated
+  synthesis with the enable budget and gated-share report, the proof
+  against the grade's RTL and its rejected late-read-address copy, the
+  layout in the base's footprint with its own checks, the views, and
+  `SIGNOFF PASS` with `--record` (run 081). Every target of the grade is
+  met. The planned trunk was tried again and measured worse (run 079).
+
 RTL freeze: the RTL is frozen at commit `0ade19c`. The block is flat, so
 flat timing across levels does not arise.
 
@@ -418,6 +510,14 @@ Open:
   hold banks by their logic within four cells of the register and can miss
   one behind a wider cone; a bank split into pieces under four is not
   listed.
+- Release 3.0 is not yet released: `make signoff` from a clean checkout
+  with the grade, and `--release` on `rdfe_fast`, have not been run.
+- The equivalence checker's trace of a rejected job holds inner values
+  that do not follow from their drivers (about 3% of the gate outputs in
+  the trace of run 074). `tools/first_difference.py` therefore simulates
+  both netlists again from the trace's inputs and names only what that
+  run reproduces; a verdict on a counterexample rests on that
+  re-simulation (`tools/README.rst`).
 - Spare cells: the distance bound is measured between cell centres, not
   along a routed wire. The spare flops are on no scan chain, so a change
   that uses one adds an untested flop unless it also stitches it in.
@@ -462,13 +562,25 @@ lp-figures` the clock and gating figures of the third and low-power
 revisions and `make lp-power-by-unit` the logic power by unit and class.
 `make lp-trial-NAME` repeats one of the layout trials of run record 065,
 and `make lp-hold-trial` and `lp-hold-proof` the operand-hold trial of run
-record 074. `make signoff` rebuilds all four revisions from a clean
-checkout, runs the project's own checks and the views of each, and then
-one whole sign-off run for each revision. CI runs the low-power
+record 074. For the 100 MHz grade, `make fast-trial` runs the trial of
+run record 078, `make fast-synth` the timing-driven gated synthesis with
+the enable budget check, `make fast-final` the layout in `build/fast/pnr`,
+`make fast-checks` its own checks, `make fast-proof` and `fast-proof-test`
+its proof and the rejected late read address, `make views REV=fast` its
+views, `make fast-figures` its clock, gating, power and path-class
+figures, and `make fast-trial-trunk` the trunk trial of run 079.
+`make signoff` rebuilds all five layouts from a clean checkout, runs the
+project's own checks and the views of each, and then one whole sign-off
+run for each. CI runs the low-power
 revision's synthesis with the budget check and its test, its gated-share
 report, its bench through the sign-off command, the demapper proof and the
 test of the trial-figures script; its layout, block proof and sign-off run
-only in `make signoff`, and the trials only by hand. The tools that each step needs, and their versions, are
+only in `make signoff`, and the trials only by hand. For the 100 MHz grade
+CI runs the synthesis with the enable budget check, the gated share of the
+synthesized netlist, the trial through the clock tree with its path
+classes, and the rejected late-read-address copy with the first-difference
+tracer and its refusals; the grade's layout, block proof, views and
+sign-off run only in `make signoff`. The tools that each step needs, and their versions, are
 listed in `tools/README.rst`. The sign-off command `signoff` must be
 installed; it is the project's sign-off and only its `SIGNOFF PASS` counts
 as signed off.
@@ -482,11 +594,12 @@ as signed off.
 | `tb/` | self-checking testbench and simulation models of the kit's macro and clock gate |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated bench cases |
-| `constraints/` | SDC for the `func` and `shift` modes; `eco/` holds the 83.2 MHz `func`, `lp/` the low-power synthesis constraints |
+| `constraints/` | SDC for the `func` and `shift` modes; `eco/` holds the 83.2 MHz `func`, `lp/` the low-power synthesis constraints, `fast/` the 100 MHz `func` and synthesis constraints |
 | `eco/` | timing ECO rounds of the second revision; the third revision's patch set, gate list, metal-only stage and proof |
 | `lp/` | the low-power revision's RTL patch, gating budget, layout stages, clock tree, checks, proof and trials |
+| `fast/` | the 100 MHz grade's make include, path-class report, trunk trial and proof |
 | `flow/` | floorplan, power grid, scan, placement and spare cells, clock tree, routing and view stages |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of the four revisions, locked limits and open items |
+| `signoff/` | sign-off configurations of the four revisions and the grade, locked limits and open items |
 | `scripts/` | the project's own checks and reports |
 | `runs/` | run table and run records |
