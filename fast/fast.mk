@@ -273,3 +273,15 @@ fast-classes-lp:
 	  CLASS_STAGE=6_final CLASS_OUT=$(FAST_DIR)/classes_lp CLASS_SPEF=$(LP_CLASS_SPEF) \
 	  $(PNR_RUN) fast/classes.tcl > $(FAST_DIR)/classes_lp/classes.log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(FAST_DIR)/classes_lp/classes.log | tail -5; exit 1; }
+
+# PICTURE
+# The grade's layout without wires, coloured as the README's other pictures
+.PHONY: fast-picture
+
+$(FAST_PNR)/overview.png: $(FAST_PNR)/6_final.odb flow/overview_image.py
+	klayout -zz -r flow/overview_image.py -rd lefs="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/sram.lef" \
+	  -rd def=$(FAST_PNR)/6_final.def -rd out=$@ > $(FAST_PNR)/overview.log 2>&1 || { tail -5 $(FAST_PNR)/overview.log; exit 1; }
+	test -s $@
+
+fast-picture: $(FAST_PNR)/overview.png
+	convert $< -resize 760x -colors 32 doc/img/rdfe_fast_overview.png

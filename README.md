@@ -37,7 +37,15 @@ crossings. Run 081 (commit `0fe912f`) gives `SIGNOFF PASS` with 32 checks
 on `signoff/rdfe_fast.toml`, recorded with `--record`, at +0.196 ns of
 setup and +0.059 ns of hold. Every target of the grade is met. The
 front-end stays at 20 Msps, a sample every five cycles, with eight cycles
-a symbol (`doc/integration.rst`, section Port budgets).
+a symbol (`doc/integration.rst`, section Port budgets). CI on a clean
+clone of `0e1dc7a`: 22 passed, 0 failed, in 11.5 minutes on four threads,
+of which the grade's four steps took 2.3 minutes. Release 2.0 stays
+buildable from `f71aeb8`.
+
+![Layout of the 100 MHz grade without wires](doc/img/rdfe_fast_overview.png)
+
+The grade's datapath sits in the central gap and band as in the low-power
+revision (`make fast-picture`, run 081's layout), with the same colours.
 
 How it is built (`doc/floorplan.rst`, section 100 MHz grade):
 
