@@ -35,7 +35,8 @@ power grid, spare plan and scan architecture. The setup uncertainty stays
 at the locked floors (0.375 and 0.75 ns) with the 0.1 ns port skew on both
 crossings. Run 081 (commit `0fe912f`) gives `SIGNOFF PASS` with 32 checks
 on `signoff/rdfe_fast.toml`, recorded with `--record`, at +0.196 ns of
-setup and +0.059 ns of hold. Every target of the grade is met. The
+setup and +0.059 ns of hold. Every target of the grade is met but the
+release run, which is open until the clean build below has run. The
 front-end stays at 20 Msps, a sample every five cycles, with eight cycles
 a symbol (`doc/integration.rst`, section Port budgets). CI on a clean
 clone of `0e1dc7a`: 22 passed, 0 failed, in 11.5 minutes on four threads,
@@ -62,7 +63,7 @@ How it is built (`doc/floorplan.rst`, section 100 MHz grade):
   0.63 ns gate budget with at least 3.367 ns to spare, and the gated-share
   report passes with the low-power revision's reasons.
 - Proof (`make fast-proof`, `tools/README.rst`): the netlist equals the
-  grade's RTL register by register (exit 0, 268 s) and from both resets
+  grade's RTL register by register (exit 0, about 270 s) and from both resets
   (exit 0, 25 to 50 s), SRAM pins and ports included. A copy whose read
   address reaches bank 1 even one edge late fails with a trace (exit 1),
   and `tools/first_difference.py` traces it to the delaying register at
