@@ -1,5 +1,5 @@
-Run 082: release 3.0, clean build
-=================================
+Runs 082 and 083: release 3.0
+=============================
 
 A clean checkout of commit ``29fffd6``, with ``build`` linked to an empty
 folder, ran ``make signoff``: the first four revisions as in release 2.0,
@@ -25,6 +25,9 @@ netlists, and the grade's synthesized netlist, final DEF, final netlist and
 slack by path class, are byte for byte those of the working build of runs
 062 and 081.
 
-Not run in this session: ``--release`` on ``rdfe_fast``. It was started on
-this build with an output folder of its own after the clean build ended,
-and its verdict is not recorded here.
+Run 083 then ran ``signoff run signoff/rdfe_fast.toml --release`` on the
+clean build with an output folder of its own:
+
+::
+
+  SIGNOFF PASS rdfe_fast: 33 passed; not applicable: levels

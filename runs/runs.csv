@@ -81,3 +81,4 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 080,0fe912f,signoff,6,53489,0.196,0.000,0.059,0,0,4314688,52.5,100 MHz grade whole sign-off: 32 passed; failed record only (no row for rdfe_fast yet); 143.33 mW; static drop 0.45%; folded into record 079
 081,0fe912f,signoff,6,53489,0.196,0.000,0.059,0,0,4314688,52.5,100 MHz grade whole sign-off with --record; figures as run 080; run record 079
 082,29fffd6,signoff,6,53489,0.196,0.000,0.059,0,0,4314688,52.5,release 3.0: clean checkout make signoff status 0 after 189 min; rdfe 31 rdfe_eco 32 rdfe_meco 33 rdfe_lp 33 rdfe_fast 33 passed; layouts byte for byte as runs 062 and 081; --release on rdfe_fast not yet judged; run record 082
+083,29fffd6,signoff,6,53489,0.196,0.000,0.059,0,0,4314688,52.5,rdfe_fast --release on the clean build of run 082: SIGNOFF PASS; folded into record 082

@@ -38,8 +38,8 @@ on `signoff/rdfe_fast.toml`, recorded with `--record`, at +0.196 ns of
 setup and +0.059 ns of hold. A clean checkout of commit `29fffd6` rebuilt
 all five layouts with `make signoff`, status 0 after 189 minutes, and each
 whole sign-off passed, the grade's with the same layout and figures (run
-record 082). Every target of the grade is met but the release run:
-`--release` on `rdfe_fast` has not yet given its verdict. The
+record 082), and `--release` on `rdfe_fast` gives `SIGNOFF PASS` on
+that build (run 083). Every target of the grade is met. The
 front-end stays at 20 Msps, a sample every five cycles, with eight cycles
 a symbol (`doc/integration.rst`, section Port budgets). CI on a clean
 clone of `0e1dc7a`: 22 passed, 0 failed, in 11.5 minutes on four threads,
@@ -389,7 +389,7 @@ The clean build of record 050 gave the same layout and figures, and
 
 Release 1.0's figures (runs 025 to 029, commit `cdd2e3a`) are in the cost
 table above and in run record 025. Run commits: 041 `2b8c61b`, 042
-`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 053 `bf9a327`, 054 `a9f6db6`, 055 `6e51220`, 056 to 060 `ee2fd67`, 061 `53f39c5`, 062 `b3ec776`, 063 and 064 `8994098`, 065 to 073 `fdba65b`, 074 and 075 `ab6a185`, 076 and 077 `f71aeb8`, 078 `dfa48ed`, 079 to 081 `0fe912f`, 082 `29fffd6`, 030 and 031 `ae221ca`, 032
+`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 053 `bf9a327`, 054 `a9f6db6`, 055 `6e51220`, 056 to 060 `ee2fd67`, 061 `53f39c5`, 062 `b3ec776`, 063 and 064 `8994098`, 065 to 073 `fdba65b`, 074 and 075 `ab6a185`, 076 and 077 `f71aeb8`, 078 `dfa48ed`, 079 to 081 `0fe912f`, 082 and 083 `29fffd6`, 030 and 031 `ae221ca`, 032
 and 033 `af31702`, 034 to 036 `81fc86e`, 037 to 040 `591b06c`
 (`runs/runs.csv`).
 
@@ -522,8 +522,6 @@ Open:
   hold banks by their logic within four cells of the register and can miss
   one behind a wider cone; a bank split into pieces under four is not
   listed.
-- Release 3.0: the clean build passed (run 082), but `--release` on
-  `rdfe_fast` has not given its verdict yet, so the grade is not released.
 - The equivalence checker's trace of a rejected job holds inner values
   that do not follow from their drivers (about 3% of the gate outputs in
   the trace of run 074). `tools/first_difference.py` therefore simulates
