@@ -655,8 +655,9 @@ low-power revision's 45.93% and 51.0%.
 Placement
 ~~~~~~~~~
 
-Synthesis at 10.000 ns builds faster arithmetic, 53,497 cells against
-43,952, on the same 5,709 registers and 149 gates. Placement is unchanged:
+Synthesis at 10.000 ns builds faster arithmetic, 53,497 cells with the
+eight SRAMs (53,489 without, as sign-off counts) against 43,952, on the
+same 5,709 registers and 149 gates. Placement is unchanged:
 the same density of 0.55, timing-driven, no region bounds. The trial (run
 record 078) found every path class logic-bound, with 0.004 to 0.018 ns of
 wire on each worst path, so no register was copied and no unit was

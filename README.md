@@ -61,10 +61,11 @@ How it is built (`doc/floorplan.rst`, section 100 MHz grade):
   them (+0.286 ns). So retiming, register copies and the LMS stage cut
   stay unused, and the RTL is the low-power revision's.
 - Synthesis (`make fast-synth`): timing-driven at 10.000 ns, 53,497
-  cells against 43,952 at 12.019 ns (locked ceiling 76,000), the same
-  5,709 registers and 149 clock gates; every inferred enable meets the
-  0.63 ns gate budget with at least 3.367 ns to spare, and the gated-share
-  report passes with the low-power revision's reasons.
+  cells with the eight SRAMs (53,489 without) against 43,952 (43,944) at
+  12.019 ns (locked ceiling 76,000), the same 5,709 registers and 149
+  clock gates; every inferred enable meets the 0.63 ns gate budget with
+  at least 3.367 ns to spare, and the gated-share report passes with
+  the low-power revision's reasons.
 - Proof (`make fast-proof`, `tools/README.rst`): the netlist equals the
   grade's RTL register by register (exit 0, about 270 s) and from both resets
   (exit 0, 25 to 50 s), SRAM pins and ports included. A copy whose read
