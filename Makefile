@@ -25,6 +25,7 @@ include lp/lp.mk
 include lp/reports.mk
 include lp/trials.mk
 include fast/fast.mk
+include compact/compact.mk
 
 # CHECKS
 ci:

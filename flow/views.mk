@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # REV=base takes the first revision's routed layout, REV=eco the layout of
 # the timing ECO, REV=meco that of the metal-only change, REV=lp the
-# low-power revision's layout and REV=fast the 100 MHz grade's. Each
+# low-power revision's layout, REV=fast the 100 MHz grade's and REV=compact
+# the compact derivative's. Each
 # revision's views go to a folder of their own.
 REV ?= base
 VIEWS_DIR := $(BUILD)/views/$(REV)
@@ -21,8 +22,11 @@ VIEWS_SDC_func := constraints/eco/rdfe_func_eco.sdc
 else ifeq ($(REV),fast)
 VIEWS_LAYOUT := $(BUILD)/fast/pnr/6_final
 VIEWS_SDC_func := constraints/fast/rdfe_func_fast.sdc
+else ifeq ($(REV),compact)
+VIEWS_LAYOUT := $(BUILD)/compact/pnr/6_final
+VIEWS_SDC_func := constraints/eco/rdfe_func_eco.sdc
 else
-$(error REV is base, eco, meco, lp or fast, not $(REV))
+$(error REV is base, eco, meco, lp, fast or compact, not $(REV))
 endif
 VIEWS_SDC_shift := constraints/rdfe_shift.sdc
 VIEWS_SDC_FILES := constraints/rdfe_common.sdc /opt/signoff/sdc.tcl

@@ -151,7 +151,7 @@ def core_box(layout):
             max(r[2] for r in rows), max(r[3] for r in rows))
 
 
-def check_utilization(report, layout, masters, held_outline=False):
+def check_utilization(report, layout, masters, held_outline=False, target=UTILIZATION):
     dbu = layout["dbu"]
     x0, y0, x1, y1 = core_box(layout)
     core_area = (x1 - x0) * (y1 - y0) / dbu / dbu
@@ -165,8 +165,8 @@ def check_utilization(report, layout, masters, held_outline=False):
     if held_outline:
         print(f"NOTE utilization at the floorplan: {pct:.2f}% of the core, on an outline held from an earlier revision")
         return
-    report.check(abs(pct - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 "utilization at the floorplan", f"{pct:.2f}% of the core (target {UTILIZATION}%)")
+    report.check(abs(pct - target) <= UTILIZATION_TOLERANCE,
+                 "utilization at the floorplan", f"{pct:.2f}% of the core (target {target}%)")
 
 
 def check_outline(report, layout):
@@ -395,6 +395,8 @@ def main():
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
     parser.add_argument("--held-outline", action="store_true",
                         help="the outline is an earlier revision's, so utilization is reported, not checked")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="starting utilization of the outline, in percent")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -405,7 +407,7 @@ def main():
     except (OSError, ValueError, AttributeError, KeyError) as error:
         print(f"FAIL reading the layout: {error}")
         return 1
-    check_utilization(report, floorplan, masters, args.held_outline)
+    check_utilization(report, floorplan, masters, args.held_outline, args.utilization)
     check_outline(report, placed)
     check_macros(report, placed, masters)
     check_pins(report, placed)
