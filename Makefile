@@ -38,15 +38,21 @@ early: $(BUILD)/pnr/3_place.odb
 	signoff run signoff/rdfe.toml --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early
 
 # SIGN-OFF
-# The five layouts from the sources: the first revision to GDS, the ECO
+# The six layouts from the sources: the first revision to GDS, the ECO
 # rounds of the second and its GDS, the metal-only stage of the third with
-# its patched sources, cases and synthesis, then the low-power revision and
-# the 100 MHz grade side by side. The project's own checks, proofs and
-# hand-off views of each follow, then one whole sign-off run for each, one
-# after the other, and the clock, gating and power figures of the last
-# three.
+# its patched sources, cases and synthesis, then the low-power revision, the
+# 100 MHz grade and the compact derivative side by side. The project's own
+# checks, proofs and hand-off views of each then run beside one whole
+# sign-off run of each, the runs one after the other, and the clock, gating
+# and power figures of the last four follow.
+.PHONY: signoff-checks signoff-runs signoff-figures
+
 signoff: final eco meco meco-synth meco-cases lp-synth fast-synth $(BUILD)/pnr/rdfe_power.toml
-	$(MAKE) -j2 lp-final fast-final
+	$(MAKE) -j3 lp-final fast-final compact-final
+	$(MAKE) -j2 signoff-checks signoff-runs
+	$(MAKE) signoff-figures
+
+signoff-checks:
 	$(MAKE) clock-report
 	$(MAKE) check-floorplan check-floorplan-test
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/pnr/6_final.v
@@ -70,16 +76,26 @@ signoff: final eco meco meco-synth meco-cases lp-synth fast-synth $(BUILD)/pnr/r
 	$(MAKE) -j2 fast-proof THREADS=4
 	$(MAKE) -j2 fast-proof-test THREADS=4
 	$(MAKE) views views-readback REV=fast
+	$(MAKE) compact-checks
+	$(MAKE) -j2 compact-proof THREADS=4
+	$(MAKE) compact-proof-test THREADS=4
+	$(MAKE) views views-readback REV=compact
+
+signoff-runs:
 	signoff run signoff/rdfe.toml --out $(BUILD)/signoff/rdfe
 	signoff run signoff/rdfe_eco.toml --out $(BUILD)/signoff/rdfe_eco
 	signoff run signoff/rdfe_meco.toml --out $(BUILD)/signoff/rdfe_meco
 	signoff run signoff/rdfe_lp.toml --out $(BUILD)/signoff/rdfe_lp
+	signoff run signoff/rdfe_fast.toml --out $(BUILD)/signoff/rdfe_fast
+	signoff run signoff/rdfe_compact.toml --out $(BUILD)/signoff/rdfe_compact
+
+signoff-figures:
 	$(MAKE) lp-figures
 	$(MAKE) lp-power-by-unit LP_PBU_NETLIST=$(MECO_LAYOUT)/final.v \
 	  LP_PBU_TABLE=$(BUILD)/signoff/rdfe_meco/power/instances.tsv LP_PBU_OUT=$(BUILD)/lp/power_by_unit/meco.txt
 	$(MAKE) lp-power-by-unit lp-power-by-unit-test
-	signoff run signoff/rdfe_fast.toml --out $(BUILD)/signoff/rdfe_fast
 	$(MAKE) fast-figures
+	$(MAKE) compact-figures
 
 # POWER FEED POINTS
 # The sign-off configuration includes the feed points of the current

@@ -188,3 +188,19 @@ compact-congestion-picture: compact-trial-62 compact-trial-65 $(COMPACT_PNR)/gro
 	  \( $(COMPACT_DIR)/trial_65/pnr/groute/congestion.png -resize 540x label:'65%, field of the plan' -append \) \
 	  \( $(COMPACT_PNR)/groute/congestion.png -resize 560x label:'62%, as built' -append \) \
 	  -gravity center -background white -append -colors 24 PNG8:doc/img/rdfe_compact_congestion.png
+
+# FIGURES
+# The compact's clock figures, slack by path class and logic power by unit,
+# from its routed layout with the slow parasitics of its whole sign-off run.
+.PHONY: compact-figures
+COMPACT_SIGNOFF := $(BUILD)/signoff/rdfe_compact
+
+compact-figures:
+	$(MAKE) lp-clock-figures LP_FIG_DEF=$(COMPACT_PNR)/6_final.def LP_FIG_SDC=$(ECO_SDC) \
+	  LP_FIG_SPEF=$(COMPACT_SIGNOFF)/parasitics/ss_100C_1v60.spef LP_FIG_OUT=$(COMPACT_DIR)/clocks
+	mkdir -p $(COMPACT_DIR)/classes
+	$(call cp_stage,fast/classes.tcl,CLASS_STAGE=6_final CLASS_OUT=$(COMPACT_DIR)/classes \
+	  CLASS_SPEF=$(COMPACT_SIGNOFF)/parasitics/ss_100C_1v60.spef,../classes/classes_6_final)
+	$(MAKE) lp-power-by-unit LP_PBU_NETLIST=$(COMPACT_PNR)/6_final.v \
+	  LP_PBU_TABLE=$(COMPACT_SIGNOFF)/power/instances.tsv LP_PBU_OUT=$(COMPACT_DIR)/power_by_unit.txt
+include compact/proof.mk
