@@ -24,6 +24,7 @@ include flow/masks.mk
 include lp/lp.mk
 include lp/reports.mk
 include lp/trials.mk
+include lp/hold_cases.mk
 include fast/fast.mk
 include compact/compact.mk
 
@@ -32,7 +33,7 @@ ci:
 	BUILD=$(BUILD) scripts/ci.sh
 
 cases-check:
-	python3 model/gen_cases.py --check
+	python3 model/gen_hold_cases.py --check
 
 early: $(BUILD)/pnr/3_place.odb
 	signoff run signoff/rdfe.toml --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early

@@ -16,7 +16,8 @@ meco-src: $(MECO_SRC)/patched
 
 # Fresh copies of the frozen sources, then every patch in its order. A patch
 # that does not apply cleanly (fuzz or offset refused) stops the build.
-$(MECO_SRC)/patched: $(RTL) rtl/files.f model/rdfe_model.py model/gen_cases.py tb/rdfe_tb.sv $(MECO_PATCHES) eco/meco.mk
+$(MECO_SRC)/patched: $(RTL) rtl/files.f model/rdfe_model.py model/gen_cases.py model/gen_hold_cases.py tb/rdfe_tb.sv \
+    $(MECO_PATCHES) eco/meco.mk
 	rm -rf $(MECO_SRC) && mkdir -p $(MECO_SRC)
 	cp -r rtl model tb $(MECO_SRC)/
 	for p in $(MECO_PATCHES); do \

@@ -1,6 +1,7 @@
 # THIRD REVISION: CASES AND TESTBENCH
 MECO_CASES := $(MECO_DIR)/cases
 MECO_GEN := $(MECO_SRC)/model/gen_cases.py
+MECO_HOLD_GEN := $(MECO_SRC)/model/gen_hold_cases.py
 BENCH_RUNS := $(shell sed -n 's/.*"+test=\([a-z0-9_]*\)".*/\1/p' design_meco.json)
 BENCH_PERIOD_NS := $(firstword $(shell sed -n 's/.*"period_ns": *\([0-9.]*\).*/\1/p' design_meco.json))
 
@@ -15,16 +16,19 @@ else echo "$$run ended with status $(2) and no verdict" >&2; tail -5 $(1) >&2; e
 endef
 
 # CASES
-# The patched generator writes the cases, then generates them again into a
-# scratch folder to compare, and compares them with the frozen cases, from
-# which they may differ only in the clipped code and the directed tails.
+# The patched generator writes the cases and the patched copy of
+# model/gen_hold_cases.py the operand-hold cases. The second then generates
+# all of them again into a scratch folder to compare, and compares them with
+# the frozen cases, from which they may differ only in the clipped code and
+# the directed tails.
 meco-cases: $(MECO_CASES)/generated
 
 $(MECO_CASES)/generated: $(MECO_SRC)/patched $(wildcard tests/cases/*/*.hex)
 	rm -rf $(MECO_CASES)
 	python3 $(MECO_GEN) > $(MECO_DIR)/cases.log 2>&1 || { cat $(MECO_DIR)/cases.log; exit 1; }
+	python3 $(MECO_HOLD_GEN) >> $(MECO_DIR)/cases.log 2>&1 || { cat $(MECO_DIR)/cases.log; exit 1; }
 	grep -E '^(qpsk|qam16)_drift|directed' $(MECO_DIR)/cases.log
-	python3 $(MECO_GEN) --check --frozen tests/cases
+	python3 $(MECO_HOLD_GEN) --check --frozen tests/cases
 	touch $@
 
 # TESTBENCH
