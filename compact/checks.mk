@@ -4,11 +4,11 @@
 # bound in its re-derived bins, and the scan shift of the routed netlist.
 # Each has a broken copy that it must reject. The frozen check of sign-off
 # holds the ports and the pin order against the base.
-COMPACT_PNR := $(COMPACT_DIR)/pnr
+COMPACT_PNR ?= $(COMPACT_DIR)/pnr
 COMPACT_CHECK_DIR := $(COMPACT_DIR)/checks
 COMPACT_CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
   --lef $(FLOW_DIR)/sram.lef --floorplan $(COMPACT_PNR)/1_floorplan.def --flow compact \
-  --utilization $(shell echo "$(COMPACT_UTILIZATION) * 100" | bc)
+  --utilization $(shell awk 'BEGIN { print $(COMPACT_UTILIZATION) * 100 }')
 COMPACT_CHECK_GRID = python3 compact/check_grid.py --sram-lef $(FLOW_DIR)/sram.lef $(FLOW_DIR)/6_final.def
 COMPACT_CHECK_SPARES = python3 scripts/check_spares.py --plan $(COMPACT_PNR)/3_spares.txt \
   --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(FLOW_DIR)/sram.lef \

@@ -29,7 +29,7 @@ step() {
 mkdir -p "$BUILD/ci"
 
 # FUNCTION
-step cases python3 model/gen_cases.py --check
+step cases python3 model/gen_hold_cases.py --check
 step signoff_function signoff run signoff/rdfe.toml --only "$SIGNOFF_ONLY" --out "$BUILD/signoff_ci"
 
 # LAYOUT THROUGH PLACEMENT, THEN ROUTED FOR THE SPARE-CELL CHECK
@@ -61,6 +61,12 @@ step fast_gating make lp-gating-report LP_GATING_NETLIST="$BUILD/fast/synth/rdfe
   LP_GATING_OUT="$BUILD/fast/gating/synth"
 step fast_trial make fast-trial
 step fast_proof_test make fast-proof-test THREADS=4
+
+# COMPACT DERIVATIVE: THE BUILT FIELD TO GLOBAL ROUTE, ITS FLOORPLAN CHECK, SWAPPED READ ADDRESS; OPERAND-HOLD CASES
+step compact_trial make compact-trial-62c THREADS=4
+step compact_floorplan make compact-check-floorplan compact-check-floorplan-test COMPACT_PNR="$BUILD/compact/trial_62c/pnr"
+step compact_proof_test make compact-proof-test THREADS=4 COMPACT_PROOF_NETLIST="$BUILD/compact/trial_62c/pnr/3_place.v"
+step hold_cases make lp-hold-cases THREADS=4
 
 echo
 if [ "$failed" -ne 0 ]; then
