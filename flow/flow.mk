@@ -26,12 +26,14 @@ PLACE_INPUTS := $(FLOW_SDC_FILES) flow/common.tcl flow/spare_pins.tcl flow/scan.
   flow/scan_stitch.tcl flow/place.tcl flow/spares.tcl flow/check_macros.tcl
 
 # A stage reruns when the content of its inputs changes: the sum file is
-# rewritten only then, and the stage depends on its time.
+# rewritten only then, and the stage depends on its time. Each make writes
+# a scratch file of its own, since layouts built side by side check the
+# base's sums at once.
 define content_sum
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@echo "PLATFORM_DIR=$(PLATFORM_DIR) SRAM_NAME=$(SRAM_NAME)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+	@scratch=$@.new.$$$$; sha256sum $(1) > $$scratch; \
+	  echo "PLATFORM_DIR=$(PLATFORM_DIR) SRAM_NAME=$(SRAM_NAME)" >> $$scratch; \
+	  if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; echo "inputs changed: $@"; fi
 endef
 
 define run_stage
