@@ -721,3 +721,101 @@ estimator's lanes stay first at 16.12 mW (11.36 mW). The workload runs the
 same 16,185 core edges, so its energy is 23.20 uJ against 23.78 uJ, 11.85 nJ
 against 12.15 nJ for each of its 1,957 LLR words. The grid is held, and the
 static drop rises from 0.38% to 0.45% (8.1 mV) of the 3% limit.
+
+Compact derivative
+------------------
+
+The compact derivative (``rdfe_compact``) is the low-power revision's
+synthesized netlist, constraints, scan stage, tree and spare plan in a
+smaller die. ``compact/compact.mk`` runs its stages in ``build/compact/pnr``.
+The floorplan and placement scripts are its own (``compact/floorplan.tcl``,
+``compact/place.tcl``), and the rest are the low-power revision's.
+
+Outline
+~~~~~~~
+
+The outline is sized as the base's is, from 62% starting utilization
+instead of 46%, with the same core margins and whole rows and sites.
+
+=============================  ==================  ==========================
+Quantity                       Value               Source
+=============================  ==================  ==========================
+Standard-cell area             0.4134 mm2          low-power netlist
+Macro area                     1.5257 mm2          8 x 479.78 x 397.5 um
+Core area needed               3.1276 mm2          (cells + macros) / 0.62
+Core margin                    10.12 x 10.88 um    22 sites, 4 rows
+Die                            2535.06 x           twice as wide as high
+                               1267.52 um
+Core                           2514.82 x           458 rows of 5467 sites
+                               1245.76 um
+Die area                       3,213,239 um²       locked ceiling 3,225,000,
+                                                   25.5% under the base
+Utilization at the floorplan   61.90%              cells and macros over core
+=============================  ==================  ==========================
+
+Macro field
+~~~~~~~~~~~
+
+The rows, orientations and branch columns are the base's. The widths across
+the core are chosen by the trials of run record 084, and the central gap
+takes what remains.
+
+=====================  =========  =========================================
+Item                   Width      Reason
+=====================  =========  =========================================
+Edge gap               20.24 um   44 sites, 10 um of rows beside the halo;
+                                  the base's 39.10 um held almost no cells
+Channel inside a pair  45.00 um   25 um of rows between the halos, enough
+                                  for taps and the read-address registers
+Central gap            465.22 um  the rest, for the south-north traffic
+=====================  =========  =========================================
+
+So 2 x 20.24 + 4 x 479.78 + 2 x 45 + 465.22 = 2514.82 um. Across the height
+the strips keep the base's rule of a row top 0.8 um above a multiple of
+6.9 um, which gives a south strip of 47.82 um, a band of 354.60 um and a
+north strip of 48.34 um. The halos, channel mouths and pin layers are the
+base's. The plan's first field kept the base's channels and edge gaps, and
+its central gap of 397.50 um ended global route 64 tracks over the reserve
+(run record 084).
+
+Pins
+~~~~
+
+Each signal pin keeps the base's edge, layer, shape and order along its
+edge. ``compact/pins.py`` takes each pin's place as a fraction of the
+base's edge, and the floorplan stage puts it at that fraction of the new
+edge on the nearest track, at least two tracks from the pin before it.
+The frozen check of sign-off holds ports and pin order against the base's
+final DEF.
+
+Placement
+~~~~~~~~~
+
+Placement is timing-driven and routability-driven at a density of 0.50,
+where the base's is timing-driven at 0.55. The cells take 41% of the rows
+outside the halos (24% in the base's outline), and the routability pass
+lets the band's edge units spread into the gap and the strips. Region
+bounds are not used. Routed utilization is 68.4%.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's script on the new outline: met4 straps in the cell
+areas, met5 straps across the die, both at 27.6 um, and feeds at both ends
+of every met5 strap, 90 points a net (``signoff/rdfe_compact_power.toml``,
+``make compact-power-sources``). With edge gaps narrower than the pitch,
+the grid generator adds one met4 strap of each net in each edge gap beside
+the macro rows. ``make compact-check-grid`` holds widths, pitch, offset from
+the core and the met5 reach to the base's and lists those added straps.
+The static drop is 0.34% (6.0 mV, run 085), under the low-power revision's
+0.38%, so the band keeps the full met5 pitch. The straps are shorter, which
+outweighs the denser band.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The spare stage derives its bins from the core, so the compact gets 10 x 5
+bins of 251.48 x 249.15 um, with the same 84 modules and cells. Every
+register lies within 300 um of a spare of each type, the largest distance
+being 299.4 um (``make compact-check-spares``). The eight chains are
+stitched by location as in the base, chain 7 on ``axi_clk``.

@@ -13,6 +13,20 @@ rdfe,setup_slack_ns,0.239617
 rdfe,synth_cells,44610
 rdfe,timed_endpoints,29054
 rdfe,wire_length_um,2.68233e+06
+rdfe_compact,bench_cycles_per_symbol,8
+rdfe_compact,cell_area_um2,592671
+rdfe_compact,core_area_um2,3.13286e+06
+rdfe_compact,die_area_um2,3.21324e+06
+rdfe_compact,excepted_endpoints,5258
+rdfe_compact,exceptions,8
+rdfe_compact,hold_slack_ns,0.085698
+rdfe_compact,max_delays_ns,76.057
+rdfe_compact,period_ns,12.019
+rdfe_compact,power_mw,122.378
+rdfe_compact,setup_slack_ns,0.416972
+rdfe_compact,synth_cells,43944
+rdfe_compact,timed_endpoints,29282
+rdfe_compact,wire_length_um,2.74839e+06
 rdfe_eco,bench_cycles_per_symbol,8
 rdfe_eco,cell_area_um2,578459
 rdfe_eco,core_area_um2,4.22148e+06
