@@ -465,3 +465,65 @@ earlier revisions. Five serious faults were found and the plan was fixed.
        was made. ``make fast-gating-report`` on the grade's final netlist
        passes with the low-power revision's reasons alone, and the
        sign-off register check pairs every register (run 081).
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (the low-power revision's netlist in a
+2:1 die a quarter smaller) was reviewed against the locked limits, the
+sky130 closing notes and the base's global-route figures before the work.
+Four serious faults were found and the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At 65% the rows outside the halos shrink to about 1.32 mm², the
+       band's own units would fill some two thirds of the band, and the
+       central gap keeps only a fraction of the base's width, so the
+       datapath cannot be placed at a density that routes.
+     - serious
+     - The locked goal is a ceiling at the 62% die. Both 62% and 65% are
+       tried at placement and global route, and the build takes the
+       smaller one that routes with no overflow and with timing in reach.
+     - Run record 084: at 65% the band is 53% full before the tree and
+       global route ends 90 to 468 tracks over the reserve, with setup
+       missed in two of three draws, so the 62% die (3,213,239 um²) is
+       built. Its global route ends 7 tracks over the reserve, all on
+       edges with free tracks, and detailed routing leaves no violation
+       (run 085); the reserve figure misses the target of 0.
+   * - C2
+     - A configuration that includes the base's limits fails any die
+       outside 4,310,000 to 4,315,000 um², since included limits add up.
+     - serious
+     - ``signoff/rdfe_compact.toml`` includes only the compact's own
+       locked limits, which equal the base's but for the periods and the
+       die ceiling.
+     - ``signoff lock`` passes with the compact's limits, and run 086
+       gives ``SIGNOFF PASS`` on them.
+   * - C3
+     - At 65% the die has no room under a tight ceiling to grow, and the
+       fallback built a larger outline that the goal forbids.
+     - serious
+     - The ceiling is the 62% die, and an outline that closes only above
+       it would be released from its routed database with its die goal in
+       ``signoff/pending``.
+     - The 62% die closes within the ceiling (run 086), so the fallback
+       was not needed and ``signoff/pending`` has no compact row.
+   * - C4
+     - The share of the drop left to the chip's grid was not restated for
+       the new outline, whose band lies under fewer met5 straps.
+     - serious
+     - The compact's own drop is judged at the workload's power with each
+       SRAM at 6 mW, met5 over the band goes to half the pitch if the
+       drop rises past the low-power revision's 0.38%, and the
+       integration notes give each revision's drop and the chip's share.
+     - Run 086: 0.34% (6.0 mV), so the full pitch stays. Integration
+       notes, section Compact derivative, table of each revision's drop
+       and the 2.66% left to the chip.

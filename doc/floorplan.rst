@@ -819,3 +819,13 @@ bins of 251.48 x 249.15 um, with the same 84 modules and cells. Every
 register lies within 300 um of a spare of each type, the largest distance
 being 299.4 um (``make compact-check-spares``). The eight chains are
 stitched by location as in the base, chain 7 on ``axi_clk``.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is the low-power revision's method (``lp/cts.tcl``). Over rows
+41% full it comes out with 1139 core buffers and inverters against 953 and
+reaches the core registers at 2.962 ns against 2.677 ns (sign-off's
+midpoint at ss), with a spread of 0.430 ns against 0.423 ns, so the
+smaller die did not shorten it (run record 085). Hold at ff is +0.086 ns in
+both modes.

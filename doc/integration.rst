@@ -16,7 +16,10 @@ are the same in all of them. The low-power revision (release 2.0, run 062)
 is a new layout of the third revision's function at 83.2 MHz with clock
 gates, and the 100 MHz grade (release 3.0) is that revision laid out again
 for a 10.000 ns core clock. Both keep the base's pins, outline, power grid
-and macro field (*Differences between the revisions*). Ports and registers
+and macro field (*Differences between the revisions*). The compact
+derivative (release 4.0) is the low-power revision's netlist in a smaller
+die of 2535.06 x 1267.52 um, with its own pin places and feed points
+(*Compact derivative*). Ports and registers
 are described in the interface document (*Coimbra-RDFE interface*).
 
 Hand-off views
@@ -392,3 +395,81 @@ Power on the workload     122.2 mW                143.3 mW
 Static drop               0.38%                   0.45%
 Sign-off                  run 062, PASS           run 081, PASS
 ========================  ======================  ======================
+
+Compact derivative
+------------------
+
+The compact derivative (``rdfe_compact``) has the low-power revision's
+netlist, function, ports, test interface and clocks, so its port budgets
+in ns are that revision's (*Port budgets*). To the chip it differs in
+outline, pin places, feed points, hand-off views (``make views
+REV=compact``) and the figures below.
+
+========================  ======================  ======================
+Item                      Low-power revision      Compact derivative
+========================  ======================  ======================
+Die                       2937.56 x 1468.80 um    2535.06 x 1267.52 um
+Die area                  4,314,688 um²           3,213,239 um²
+Core                      2917.32 x 1447.04 um    2514.82 x 1245.76 um
+Setup slack at ss         +0.461 ns (run 062)     +0.417 ns (run 086)
+Hold slack at ff          +0.074 ns               +0.086 ns
+Mean core arrival         2.677 ns                2.962 ns
+Power on the workload     122.2 mW                122.4 mW
+Static drop               0.38%                   0.34%
+Sign-off                  run 062, PASS           run 086, PASS
+========================  ======================  ======================
+
+Budgets count from the mean arrival of the clock at the block's registers
+(*Port budgets*), and the compact's tree arrives 0.29 ns later than the
+low-power revision's, so the chip must time it with its own views.
+
+Pins
+~~~~
+
+Every signal pin keeps the base's edge, layer, shape (0.14 x 0.485 um on
+met2 at the south and north edges, 0.8 x 0.3 um on met3 at the west and
+east edges) and order along its edge. Each lies at the same fraction of its
+edge as in the base, on the nearest routing track, and at least two tracks
+from its neighbour.
+
+======  =====  ========================  ==========
+Edge    Pins   Centres from, to (um)     Least step
+======  =====  ========================  ==========
+South   117    x 17.71 to 2517.35        0.92 um
+North   134    x 17.71 to 2516.43        0.92 um
+West    65     y 480.42 to 567.46        1.36 um
+East    65     y 480.42 to 567.46        1.36 um
+======  =====  ========================  ==========
+
+The frozen check of sign-off holds the port list and the order of the pins
+along each edge against the base's final DEF. The exact places are in the
+hand-off LEF and DEF.
+
+Power
+~~~~~
+
+The grid is the base's design on the new outline: met5 straps of 1.6 um at
+a pitch of 27.6 um across the die, 45 of each net. The chip must feed both
+ends of every met5 strap, 1 um inside the west and east edges, which gives
+90 feed points a net (``signoff/rdfe_compact_power.toml``, written by the
+floorplan stage). The sign-off drop analysis assumes these feeds, with each
+SRAM at 6 mW and the workload's power in the logic.
+
+Each revision's own static drop and the share of the 3% limit that it
+leaves to the chip's grid up to the feed points:
+
+=========================  ===========  =========  ===============
+Revision                   Run          Drop       Left to the chip
+=========================  ===========  =========  ===============
+First, 80 MHz              033          0.38%      2.62%
+Second, 83.2 MHz           036          0.39%      2.61%
+Third, 83.2 MHz            048          0.39%      2.61%
+Low-power                  062          0.38%      2.62%
+100 MHz grade              081          0.45%      2.55%
+Compact derivative         086          0.34%      2.66%
+=========================  ===========  =========  ===============
+
+The compact's straps are shorter and its band's logic lies under fewer of
+them, and the first effect is the larger: its drop is the lowest of the
+six, so the band keeps the full met5 pitch. In absolute terms the chip may
+drop 2.66% of 1.80 V, 47.9 mV, up to the compact's feed points.

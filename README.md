@@ -15,6 +15,8 @@ the third revision's function at 83.2 MHz, in the same footprint, with
 clock gates added by synthesis. The 100 MHz grade is the low-power
 revision synthesized and laid out again for a 10.000 ns core clock, a
 drop-in part with the same function, ports, footprint and test interface.
+The compact derivative is the low-power revision's netlist laid out in a
+2:1 die a quarter smaller, for chips that give the modem a smaller slot.
 
 ![Layout of the second revision without wires](doc/img/rdfe_overview.png)
 
@@ -25,6 +27,99 @@ sample writer (purple) along the south edge and beside the SRAMs. Pins are
 yellow. Cells between registers are coloured by the unit of most of their
 neighbours. Each black square is one of the 84 modules of tied-off spare
 cells, drawn larger than it is (a module is 28.5 x 5.4 um).
+
+## Release 4.0
+
+Release 4.0 is the compact derivative (`rdfe_compact`): the low-power
+revision's synthesized netlist, byte for byte, with its constraints, ports,
+pin order, scan architecture, clock-tree method and spare plan, in a die of
+2535.06 x 1267.52 um (3,213,239 um², 25.5% under the base's 4,314,688 um²
+and within the locked ceiling of 3,225,000 um²). The first five revisions
+are unchanged. Run 086 (commit `86c9454`) gives `SIGNOFF PASS` with 32
+checks on `signoff/rdfe_compact.toml`, recorded with `--record`, at
++0.417 ns of setup and +0.086 ns of hold. The configuration includes only
+the compact's own locked limits, and `signoff lock` passes.
+
+![Global-route usage of the compact's trials and build](doc/img/rdfe_compact_congestion.png)
+
+The router's usage by gcell (run record 084): the plan's field at 62% and
+65% and the built field at 62%, macros grey, red at full and magenta over.
+
+How it is built (`doc/floorplan.rst`, section Compact derivative):
+
+- Trials (`make compact-trials`, run record 084): placement, the tree and
+  global route at 62% and 65% starting utilization. With the plan's
+  field the 62% die ends global route 64 tracks over the reserve, mostly
+  where the central gap meets the band, and the 65% die 97, with its band
+  53% full before the tree. Edge gaps of 20.24 um and channels of 45 um
+  widen the gap from 397.50 to 465.22 um, and routability-driven placement
+  at a density of 0.50 takes the 62% die to 7 to 9 tracks in three draws.
+  The 65% die stays at 90 to 468 with the same settings and misses setup
+  in two draws, so the 62% die is built. Every path class is logic-bound,
+  with at most 13 ps of wire on a worst path.
+- Layout (`make compact-final`): the compact's floorplan and placement
+  scripts and the low-power revision's scan, tree and routing stages. The
+  base's pins keep their edges, layers and order, each at its fraction of
+  the shorter edge (`compact/pins.py`). Detailed routing leaves no
+  violation, and no ECO stage was needed.
+- Checks (`make compact-checks`): the macro field at 62% starting
+  utilization, the grid against the base's design, the spare plan in its
+  re-derived 10 x 5 bins (largest distance 299.4 um of 300) and the scan
+  shift of the routed netlist, each with a broken copy that fails.
+- Proof (`make compact-proof`, `tools/README.rst`): the routed netlist
+  equals the low-power sources register by register (exit 0, 290 s) and
+  from both resets (exit 0, 44 s), with `scan_en` held at 0. A copy with
+  two read-address bits of bank 1 even swapped fails at those pins (exit
+  1, `make compact-proof-test`).
+- Grid: the base's script on the new outline, fed at both ends of every
+  met5 strap (90 points a net, `signoff/rdfe_compact_power.toml`). The
+  static drop is 0.34%, under the low-power revision's 0.38%, so the band
+  keeps the full met5 pitch.
+- Views: `make views REV=compact` builds them, and the read-back passes.
+
+Low-power revision against the compact. Low-power figures are from run 062
+(commit `b3ec776`, class slacks from the parasitics of its release run
+077), compact figures from run 086 (commit `86c9454`) and `make
+compact-figures` on its parasitics. Arrivals are sign-off's midpoint of
+early and late at ss. Power and energy through the SRAMs rest on their
+typical-only view and are estimates.
+
+| Figure | Low-power revision | Compact derivative | Target |
+|---|---|---|---|
+| Die | 2937.56 x 1468.80 um, 4,314,688 um² | 2535.06 x 1267.52 um, 3,213,239 um² | at most 3,225,000 um²: met |
+| Core | 2917.32 x 1447.04 um | 2514.82 x 1245.76 um | |
+| Utilization at the floorplan, routed | 45.93%, 51.0% | 61.90%, 68.4% | 62% |
+| Setup at ss, func / shift | +0.461 / +11.123 ns | +0.417 / +7.703 ns | at least +0.120 ns: met |
+| Hold at ss, func / shift | +0.171 / +0.171 ns (run 077) | +0.362 / +0.362 ns | passes: met |
+| Hold at ff, func / shift | +0.074 / +0.074 ns | +0.086 / +0.086 ns | passes: met |
+| LMS product and update | +0.655 ns | +0.580 ns | |
+| Weight multiply | +0.460 ns | +0.487 ns | |
+| Interpolator | +0.713 ns | +0.520 ns | |
+| SRAM read to interpolator | +0.877 ns | +0.704 ns | |
+| DFE feedback sum and slicer | +0.645 ns | +0.613 ns | |
+| Tap update | +0.780 ns | +0.791 ns | |
+| Lock metric | +0.855 ns | +0.416 ns | |
+| Ports | +2.431 ns | +2.091 ns | |
+| core_clk to axi_clk, axi_clk to core_clk | +2.937, +5.901 ns | +1.996, +5.274 ns | passes: met |
+| Global route, tracks over the reserve | 0 | 7 on 5 edges, none short of a track | 0: missed |
+| Router violations, DRC, LVS | 0, 0 markers, clean | 0, 0 markers, clean | met |
+| Wire length | 2,737,623 um | 2,748,387 um | |
+| Mean core register arrival, spread | 2.677, 0.423 ns | 2.962, 0.430 ns | reported |
+| Clock buffers and inverters, levels | 1007, 13 | 1187, 12 | |
+| Synthesized cells, cell area | 43,944, 583,173 um² | 43,944, 592,671 um² | at most 76,000 |
+| Power on the workload (logic, macros) | 122.24 mW (48.60, 73.64) | 122.38 mW (48.74, 73.64) | reported |
+| Energy of the workload, per symbol | 23.78 uJ, 12.15 nJ | 23.81 uJ, 12.17 nJ | reported |
+| Throughput | 8 cycles a symbol | 8 cycles a symbol | 8: met |
+| Static IR drop, each SRAM at 6 mW | 0.38% (6.9 mV) | 0.34% (6.0 mV) | at most 3%: met |
+| Ports and pin order | base | equal to the base (frozen check) | equal: met |
+
+The smaller die did not shorten the tree. The compact's core tree has 1139
+buffers and inverters against 953 and reaches the registers 0.29 ns later,
+over rows that are 41% full against 24%. Hold at ff keeps +0.086 ns in both
+modes. The reserve overflow of the global route is a missed target of the
+table above: the seven tracks lie where the tree's upper levels cross the
+central gap's south-west corner, the router reports free tracks on every
+such edge, and detailed routing closes with no violation (run record 084).
 
 ## Release 3.0
 
@@ -390,7 +485,7 @@ The clean build of record 050 gave the same layout and figures, and
 
 Release 1.0's figures (runs 025 to 029, commit `cdd2e3a`) are in the cost
 table above and in run record 025. Run commits: 041 `2b8c61b`, 042
-`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 053 `bf9a327`, 054 `a9f6db6`, 055 `6e51220`, 056 to 060 `ee2fd67`, 061 `53f39c5`, 062 `b3ec776`, 063 and 064 `8994098`, 065 to 073 `fdba65b`, 074 and 075 `ab6a185`, 076 and 077 `f71aeb8`, 078 `dfa48ed`, 079 to 081 `0fe912f`, 082 and 083 `29fffd6`, 030 and 031 `ae221ca`, 032
+`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 053 `bf9a327`, 054 `a9f6db6`, 055 `6e51220`, 056 to 060 `ee2fd67`, 061 `53f39c5`, 062 `b3ec776`, 063 and 064 `8994098`, 065 to 073 `fdba65b`, 074 and 075 `ab6a185`, 076 and 077 `f71aeb8`, 078 `dfa48ed`, 079 to 081 `0fe912f`, 082 and 083 `29fffd6`, 084 to 086 `86c9454`, 030 and 031 `ae221ca`, 032
 and 033 `af31702`, 034 to 036 `81fc86e`, 037 to 040 `591b06c`
 (`runs/runs.csv`).
 
@@ -462,6 +557,16 @@ Closed:
   `SIGNOFF PASS` with `--record` (run 081). Every target of the grade is
   met. The planned trunk was tried again and measured worse (run 079).
 
+- The compact derivative (release 4.0): the trials at 62% and 65% with
+  their congestion maps and path classes (run record 084), the floorplan
+  sized from its starting utilization with the base's pins in their order,
+  the layout with its own checks of field, grid, spares and scan, the proof
+  of the routed netlist and its rejected copy, the views, and `SIGNOFF
+  PASS` with `--record` (run 086) at a die of 3,213,239 um².
+- Operand-hold cases: `hold_lane_points` and `hold_lock_metrics`, generated
+  by `model/gen_hold_cases.py`, pass on the low-power sources and fail on
+  copies whose held registers load one stage late (`make lp-hold-cases`).
+
 RTL freeze: the RTL is frozen at commit `0ade19c`. The block is flat, so
 flat timing across levels does not arise.
 
@@ -515,8 +620,17 @@ Open:
   was built and measured worse, so the released tree is the builder's. The
   operand-hold trial (runs 074 and 075) reached 44.08 mW, but its proof
   found a difference at an SRAM read address, so it is not adopted. The
-  locked bench passes both hold trials, so its twelve runs miss a
-  difference that the proof finds (a weakness, run record 074). The
+  locked bench passes both hold trials. Both proof traces toggle `scan_en`
+  between slots, which opens the gates of the held registers, while the
+  bench holds `scan_en` and `test_mode` at 0. With both held at 0 the
+  checker found no difference at a port but ended without a verdict (exit
+  2, twice), so the trials are neither shown equal nor different in the
+  functional mode. The two operand-hold cases pass on both trials, listed
+  misses (`make lp-hold-cases-trial` fails, `tests/cases/README.rst`,
+  section Operand-hold cases), and sign-off cannot run them in the
+  low-power, grade or compact bench, which already holds the twelve runs
+  that it allows; `make lp-hold-cases` runs them on the sources that all
+  three share. The
   revision's clipping proof covers six fingers, reads each gate as an
   enable, and rejects the output-side form only through the checker's
   diagnosis at exit 2 (`lp/proof/README.rst`). The gated-share report finds
@@ -529,6 +643,14 @@ Open:
   both netlists again from the trace's inputs and names only what that
   run reproduces; a verdict on a counterexample rests on that
   re-simulation (`tools/README.rst`).
+- Compact derivative: its global route ends 7 tracks over the routing
+  stage's reserve on 5 gcell edges, where the target is 0 and the
+  low-power revision has 0. Every such edge has free tracks, and detailed
+  routing leaves no violation. Twelve settings of field and placement at
+  62%, five of them in three draws, gave no draw below 6 (run record 084). Its tree is 0.29 ns
+  deeper than the low-power revision's, not shorter as planned, with a
+  spread of 0.430 ns against 0.423 ns. The largest spare distance is
+  299.4 um against the 300 um bound.
 - Spare cells: the distance bound is measured between cell centres, not
   along a routed wire. The spare flops are on no scan chain, so a change
   that uses one adds an untested flop unless it also stitches it in.
@@ -579,10 +701,18 @@ the enable budget check, `make fast-final` the layout in `build/fast/pnr`,
 `make fast-checks` its own checks, `make fast-proof` and `fast-proof-test`
 its proof and the rejected late read address, `make views REV=fast` its
 views, `make fast-figures` its clock, gating, power and path-class
-figures, and `make fast-trial-trunk` the trunk trial of run 079.
-`make signoff` rebuilds all five layouts from a clean checkout, runs the
-project's own checks and the views of each, and then one whole sign-off
-run for each. CI runs the low-power
+figures, and `make fast-trial-trunk` the trunk trial of run 079. For
+the compact derivative, `make compact-trials` runs the trials of run
+record 084 (`make compact-trial-NAME` one of them), `make compact-final`
+the layout in `build/compact/pnr`, `make compact-checks` its own checks,
+`make compact-proof` and `compact-proof-test` its proof and the rejected
+swapped read address, `make views REV=compact` its views, `make
+compact-figures` its clock, path-class and power figures, and `make
+compact-picture` and `compact-congestion-picture` its pictures. `make
+lp-hold-cases` runs the operand-hold cases. `make signoff` rebuilds all
+six layouts from a clean checkout, runs the project's own checks and the
+views of each beside one whole sign-off run for each, the runs one after
+the other. CI runs the low-power
 revision's synthesis with the budget check and its test, its gated-share
 report, its bench through the sign-off command, the demapper proof and the
 test of the trial-figures script; its layout, block proof and sign-off run
@@ -591,7 +721,12 @@ CI runs the synthesis with the enable budget check, the gated share of the
 synthesized netlist, the trial through the clock tree with its path
 classes, and the rejected late-read-address copy with the first-difference
 tracer and its refusals; the grade's layout, block proof, views and
-sign-off run only in `make signoff`. The tools that each step needs, and their versions, are
+sign-off run only in `make signoff`. For the compact derivative CI runs
+the built field through global route with its congestion map, the
+floorplan check and its turned-macro copy on that placement, the proof's
+swapped read address on the placed netlist, and the operand-hold cases;
+the routed layout, the block proofs, the views and the sign-off run only in
+`make signoff`. The tools that each step needs, and their versions, are
 listed in `tools/README.rst`. The sign-off command `signoff` must be
 installed; it is the project's sign-off and only its `SIGNOFF PASS` counts
 as signed off.
@@ -603,14 +738,15 @@ as signed off.
 | `doc/` | specification, interface, floorplan and clocking, design review, ECO, integration notes |
 | `rtl/` | SystemVerilog, one module per file (`rtl/files.f` lists them) |
 | `tb/` | self-checking testbench and simulation models of the kit's macro and clock gate |
-| `model/` | bit-exact reference model and the case generator |
+| `model/` | bit-exact reference model and the case generators |
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC for the `func` and `shift` modes; `eco/` holds the 83.2 MHz `func`, `lp/` the low-power synthesis constraints, `fast/` the 100 MHz `func` and synthesis constraints |
 | `eco/` | timing ECO rounds of the second revision; the third revision's patch set, gate list, metal-only stage and proof |
 | `lp/` | the low-power revision's RTL patch, gating budget, layout stages, clock tree, checks, proof and trials |
 | `fast/` | the 100 MHz grade's make include, path-class report, trunk trial and proof |
+| `compact/` | the compact derivative's floorplan, placement and global-route scripts, pins, trials, checks, proof and pictures |
 | `flow/` | floorplan, power grid, scan, placement and spare cells, clock tree, routing and view stages |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of the four revisions and the grade, locked limits and open items |
+| `signoff/` | sign-off configurations of the four revisions, the grade and the compact derivative, locked limits, feed points and open items |
 | `scripts/` | the project's own checks and reports |
 | `runs/` | run table and run records |
