@@ -78,3 +78,14 @@ mean arrival and spread than the tree can give back. A next attempt would
 hold only operands whose every reader is proved to follow a load (the
 proof job of ``make lp-hold-proof`` is the test), and gate fewer of the new
 banks so that the tree keeps its depth.
+
+Later reading
+-------------
+
+Both traces toggle ``scan_en`` throughout, since the reset job leaves it
+free, and the held registers differ where ``scan_en`` opens their gates
+between slots. With ``scan_en`` and ``test_mode`` held at 0 the checker
+ended twice without a verdict (exit 2), so this record's "misses a
+difference" holds only with scan enabled in the functional mode. The two
+operand-hold cases aimed at these traces pass on both trials (listed
+misses, ``tests/cases/README.rst``, section Operand-hold cases).

@@ -45,6 +45,13 @@ the compact's own locked limits, and `signoff lock` passes.
 The router's usage by gcell (run record 084): the plan's field at 62% and
 65% and the built field at 62%, macros grey, red at full and magenta over.
 
+![Layout of the compact derivative without wires](doc/img/rdfe_compact_overview.png)
+
+The compact's layout (`make compact-picture`, run 086's layout) at the
+scale and in the colours of the other pictures. The datapath fills the
+band and the central gap, the DFE (red) at the gap's north end, and the
+spare modules lie closer together in the smaller bins.
+
 How it is built (`doc/floorplan.rst`, section Compact derivative):
 
 - Trials (`make compact-trials`, run record 084): placement, the tree and
