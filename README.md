@@ -38,7 +38,10 @@ and within the locked ceiling of 3,225,000 um²). The first five revisions
 are unchanged. Run 086 (commit `86c9454`) gives `SIGNOFF PASS` with 32
 checks on `signoff/rdfe_compact.toml`, recorded with `--record`, at
 +0.417 ns of setup and +0.086 ns of hold. The configuration includes only
-the compact's own locked limits, and `signoff lock` passes.
+the compact's own locked limits, and `signoff lock` passes. CI on a clean
+clone of `d34c063`: 26 passed, 0 failed, in 16.6 minutes on four threads,
+of which the compact's three steps and the operand-hold cases took 2.0
+minutes.
 
 ![Global-route usage of the compact's trials and build](doc/img/rdfe_compact_congestion.png)
 
