@@ -53,7 +53,7 @@ The router's usage by gcell (run record 084): the plan's field at 62% and
 The compact's layout (`make compact-picture`, run 086's layout) at the
 scale and in the colours of the other pictures. The datapath fills the
 band and the central gap, the DFE (red) at the gap's north end, and the
-spare modules lie closer together in the smaller bins.
+84 spare modules stand in 10 x 5 bins instead of 12 x 6.
 
 How it is built (`doc/floorplan.rst`, section Compact derivative):
 
