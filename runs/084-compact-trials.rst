@@ -65,8 +65,8 @@ opens into the band, beside the read-port corners of the inner columns
 (``csb1``, ``clk1`` and ``addr1[0]`` at the band, ``addr1[3:1]`` on the
 gap side), and at the west channel's mouth. The guides through the worst
 gcell (1035.0, 448.5) carry the upper levels of the core tree
-(``clknet_2_0_0_clk``, ``clknet_3_1__f_clk``), four gated roots and 24
-nets on met2 in all. At 65% the band is red from edge to edge and the
+(``clknet_2_0_0_clk``, ``clknet_3_1__f_clk``), four nets of gated trees
+and 24 nets on met2 in all. At 65% the band is red from edge to edge and the
 overflow spreads along its north edge in the gap, as the review foresaw
 (C1).
 
@@ -146,11 +146,15 @@ One site of padding (``62p``, not in the batch)    stopped       ..           to
   channels halved the overflow at 62% and at 65%, and channels of 45 um
   (25 um of rows between the halos) still hold the read-address registers.
 - Then placement. Routability-driven placement at a density of 0.50 lets
-  the band's edge units spread into the gap and the strips. Lower density
-  lengthens the wires, and padding made the global router stop with too
-  little capacity.
+  the band's edge units spread into the gap and the strips. A density of
+  0.45 lengthens the wires by 9% (431,199 against 393,858 gcell tracks of
+  demand) and ends at 10. A density of 0.60 without the routability pass
+  has the least demand but crowds the gap corners (26). Padding made the
+  global router stop with too little capacity.
+- At 65% the routability pass left the placement as it was (``65r`` ends
+  exactly as ``65e``).
 - Blockages at the gap's corners, in the row (``62m``) or in the band
-  (``62k``), raised the wire demand by 6% and the overflow with it.
+  (``62k``), raised the wire demand by 7% and the overflow with it.
 
 Decision
 --------
