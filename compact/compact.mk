@@ -166,7 +166,8 @@ compact-power-sources: $(COMPACT_DIR)/pnr/rdfe_compact_power.toml
 # THE COMPACT'S LAYOUT
 .PHONY: compact-final
 compact-final: $(LP_SYNTH)/rdfe.v
-	$(MAKE) cp-final cp-classes cp-groute $(COMPACT_DIR)/pnr/classes_5_route.tsv CP_DIR=$(COMPACT_DIR)/pnr
+	$(MAKE) cp-final cp-classes cp-groute $(COMPACT_DIR)/pnr/classes_5_route.tsv $(COMPACT_DIR)/pnr/rdfe_compact_power.toml \
+	  CP_DIR=$(COMPACT_DIR)/pnr
 include compact/checks.mk
 
 # PICTURES
