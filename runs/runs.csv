@@ -85,3 +85,5 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 084,86c9454,trial,6,43944,0.358,0.000,0.101,7,,3213239,,compact trials to global route at 62% and 65% (28 trials): built field at 62% (edge gaps 20.24 um, channels 45 um, routability-driven at 0.50) 7 tracks over the reserve at +0.358 ns; 65% 90 to 468 with setup missed in two of three draws; run record 084
 085,86c9454,signoff,6,43944,0.417,0.000,0.086,7,0,3213239,68.4,compact layout and whole sign-off: 32 passed; failed record only (no row for rdfe_compact yet); router violations 0; 122.38 mW; static drop 0.34%; run record 085
 086,86c9454,signoff,6,43944,0.417,0.000,0.086,7,0,3213239,68.4,compact whole sign-off with --record: SIGNOFF PASS with 32 checks; figures as run 085; run record 085
+087,d34c063,signoff,6,43944,0.417,0.000,0.086,7,0,3213239,68.4,release 4.0: clean checkout make signoff stopped with status 2 after 166 min at the compact's rebuilt check (no rule wrote its feed points); rdfe 31 rdfe_eco 32 rdfe_meco 33 rdfe_lp 33 rdfe_fast 33 passed; six layouts byte for byte as runs 062 081 086 (GDS but for dates); run record 087
+088,691478f,signoff,6,43944,0.417,0.000,0.086,7,0,3213239,68.4,rdfe_compact --release on the clean build of run 087 after the feed-point rule: SIGNOFF PASS with 33 checks; folded into record 087

@@ -38,7 +38,17 @@ and within the locked ceiling of 3,225,000 um²). The first five revisions
 are unchanged. Run 086 (commit `86c9454`) gives `SIGNOFF PASS` with 32
 checks on `signoff/rdfe_compact.toml`, recorded with `--record`, at
 +0.417 ns of setup and +0.086 ns of hold. The configuration includes only
-the compact's own locked limits, and `signoff lock` passes. CI on a clean
+the compact's own locked limits, and `signoff lock` passes. A clean
+checkout of `d34c063` ran `make signoff` for 166 minutes: all six layouts
+came out byte for byte as in the working build (GDS but for record dates),
+every own check, proof and view passed, and the first five whole
+sign-offs passed. It then stopped at the compact's sign-off, whose feed
+points no rule of the build wrote; commit `691478f` has the layout stage
+write them, unchanged, and `--release` on `rdfe_compact` with its own
+output folder ran on that build as its whole sign-off and gives `SIGNOFF
+PASS` with 33 checks (run 088, run record 087). Every target of the
+compact is met but the global route's reserve figure (7 against 0).
+CI on a clean
 clone of `d34c063`: 26 passed, 0 failed, in 16.6 minutes on four threads,
 of which the compact's three steps and the operand-hold cases took 2.0
 minutes.
@@ -495,7 +505,7 @@ The clean build of record 050 gave the same layout and figures, and
 
 Release 1.0's figures (runs 025 to 029, commit `cdd2e3a`) are in the cost
 table above and in run record 025. Run commits: 041 `2b8c61b`, 042
-`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 053 `bf9a327`, 054 `a9f6db6`, 055 `6e51220`, 056 to 060 `ee2fd67`, 061 `53f39c5`, 062 `b3ec776`, 063 and 064 `8994098`, 065 to 073 `fdba65b`, 074 and 075 `ab6a185`, 076 and 077 `f71aeb8`, 078 `dfa48ed`, 079 to 081 `0fe912f`, 082 and 083 `29fffd6`, 084 to 086 `86c9454`, 030 and 031 `ae221ca`, 032
+`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 053 `bf9a327`, 054 `a9f6db6`, 055 `6e51220`, 056 to 060 `ee2fd67`, 061 `53f39c5`, 062 `b3ec776`, 063 and 064 `8994098`, 065 to 073 `fdba65b`, 074 and 075 `ab6a185`, 076 and 077 `f71aeb8`, 078 `dfa48ed`, 079 to 081 `0fe912f`, 082 and 083 `29fffd6`, 084 to 086 `86c9454`, 087 `d34c063`, 088 `691478f`, 030 and 031 `ae221ca`, 032
 and 033 `af31702`, 034 to 036 `81fc86e`, 037 to 040 `591b06c`
 (`runs/runs.csv`).
 
@@ -573,6 +583,11 @@ Closed:
   the layout with its own checks of field, grid, spares and scan, the proof
   of the routed netlist and its rejected copy, the views, and `SIGNOFF
   PASS` with `--record` (run 086) at a die of 3,213,239 um².
+- Release 4.0: `make signoff` from a clean checkout of `d34c063` rebuilt
+  the six layouts byte for byte and passed every own check and the first
+  five sign-offs in 166 minutes; the compact's feed-point rule was added in
+  `691478f`, and `--release` on `rdfe_compact` gives `SIGNOFF PASS` on
+  that build (runs 087 and 088). Release 3.0 stays buildable from `29fffd6`.
 - Operand-hold cases: `hold_lane_points` and `hold_lock_metrics`, generated
   by `model/gen_hold_cases.py`, pass on the low-power sources and fail on
   copies whose held registers load one stage late (`make lp-hold-cases`).
