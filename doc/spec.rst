@@ -358,7 +358,8 @@ the saturation. This width is exact: sixteen taps of at most 2^15 times
 decisions of at most 3 in each part bound the feedback of one part by
 16 x 6 x 2^15 = 3,145,728, which needs 23 bits and a sign, and ``z(n)``
 adds less than 2^21. With the DFE disabled the feedback is zero and
-``u(n) = sat_16(z(n))``.
+``u(n) = sat_16(z(n))``. ``DFE_EN`` is read with ``u(n)`` at ``F + 13``, so that
+copy decides the whole feedback of the symbol.
 
 The slicer decides each part of ``u`` separately:
 
@@ -368,8 +369,8 @@ The slicer decides each part of ``u`` separately:
 
 The error is ``e(n) = sat_16(1024 d(n) - u(n))`` for each part. For a symbol
 that is not combined, ``d(n) = 0``, ``e(n)`` is not usable, no LLRs are
-sent and the finger metrics are not updated, while ``M`` takes 65535 (see
-`Lock detector`_).
+sent and the finger metrics are not updated, and the lock detector averages
+``s = 65535`` into ``M`` (see `Lock detector`_).
 
 Tap LMS
 ~~~~~~~
