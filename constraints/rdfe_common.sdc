@@ -66,9 +66,11 @@ set_input_delay {*}$axi_edge -min 0 [get_ports axi_aresetn]
 set_input_delay {*}$axi_edge -max [expr {0.5 * $axi_period}] [get_ports axi_aresetn]
 
 # Both reset pins are asynchronous. Each enters a two-stage synchronizer of its
-# own domain (in test mode it reaches the clears directly), so bound the delay
-# from the pin to one period of that clock and drop the hold check, which an
-# asynchronous pin does not have.
+# own domain (in test mode it reaches the clears directly), and axi_aresetn
+# also reaches the clears of the two AXI response valids, through their AND
+# with the synchronized reset. So bound the delay from each pin to one period
+# of its clock and drop the hold and removal checks, which an asynchronous pin
+# does not have.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $axi_period -ignore_clock_latency -from [get_ports axi_aresetn]

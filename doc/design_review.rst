@@ -56,8 +56,15 @@ First review
        time against ``clk`` while the core samples a start delay.
      - serious
      - Each reset is synchronized in its own domain, asserted and released
-       on that domain's edges, with both clocks running.
-     - ``core_reset``, ``axi_reset``; the four-state reset simulation.
+       on that domain's edges, with both clocks running. The AXI slave's
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` alone are also cleared by
+       ``axi_aresetn`` at once, as the AXI protocol asks of a slave in
+       reset, and released by the synchronized reset; the register file,
+       the requests to the core and the rest of the slave keep the
+       synchronized reset alone.
+     - ``core_reset``, ``axi_reset``, ``reset_edges`` (a one-edge AXI
+       reset with a write and a read response waiting); the four-state
+       reset simulation.
    * - R6
      - Dropping an early sample makes every later frame open on an even
        sample, so all fingers sit half a symbol off for good.

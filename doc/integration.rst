@@ -107,7 +107,8 @@ Resets
 ``rst_n`` resets the ``core_clk`` domain and ``axi_aresetn`` the
 ``axi_clk`` domain. Both are active low and may change at any time. Each
 passes a two-stage synchronizer in its own clock domain, so the internal
-reset is asserted and released only on that clock's edges. Both clocks must
+reset is asserted and released only on that clock's edges; only the AXI
+slave's two response valids are also cleared by the pin itself (below). Both clocks must
 run while either reset is asserted. The edges at which a reset takes effect
 are listed in the interface document (*Coimbra-RDFE interface*, Reset
 timing).
@@ -124,9 +125,15 @@ timing).
   configuration again.
 
 No port takes a transfer while the logic behind it is in reset. Samples are
-taken only while the core is out of reset. The AXI ready and valid outputs
-and ``irq`` are 0 from the second ``axi_aclk`` edge after ``axi_aresetn``
-falls, and the first AW, W or AR handshake after the release is at edge E3.
+taken only while the core is out of reset. ``s_axi_bvalid`` and
+``s_axi_rvalid`` fall as soon as ``axi_aresetn`` is low, since the pin
+clears them through an AND with the synchronized reset, so both are 0 at the
+first ``axi_aclk`` edge that samples the pin low, as the AXI protocol asks
+of a slave in reset. The ready outputs and ``irq`` are 0 from the second
+``axi_aclk`` edge after ``axi_aresetn`` falls, and the first AW, W or AR
+handshake after the release is at edge E3. That AND is the only path from a
+reset pin to a register that bypasses the synchronizer; its timing
+constraint is that of the pin (one ``axi_clk`` period, no hold check).
 The SDC bounds the path from a reset pin to one period of its clock and
 leaves out its hold check.
 

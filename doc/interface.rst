@@ -92,17 +92,36 @@ Event                  Edge
 high
 Core reset ends        C1
 First sample taken     C2, if ``sample_valid`` is high there
+``axi_aresetn`` low    ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at once, so both are
+                       0 at A0, the first ``axi_aclk`` edge that samples the pin low
+AXI reset asserted     just after A1, and the ready outputs and ``irq`` are 0 from then on
 ``axi_aresetn``        E0, the first ``axi_aclk`` edge that samples the pin high
 sampled high
-AXI reset ends         E1
+AXI reset ends         E1, and with it the clear of the two valids
 Ready outputs rise     E2 (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``)
 First handshake        E3 is the first edge at which an AW, W or AR transfer is taken
 =====================  ===============================================================
 
-While the AXI reset is in force the ready and valid outputs and ``irq`` are
-0 from the second ``axi_aclk`` edge after ``axi_aresetn`` falls, so no
-transfer is accepted. A valid offered then is never taken, and the master
-should hold it low. A read registered at edge X shows ``STATUS`` bit 1 set
+A slave drives BVALID and RVALID low during reset (AMBA AXI protocol
+specification, Reset). The pin therefore clears the two valid registers
+itself, through an AND with the synchronized reset, and they stay 0 while
+the pin is low and until the AXI reset ends. A response that waited at the
+fall is dropped, and no edge from A0 on samples a valid at 1 for a transfer
+taken before the reset. Every other register of the slave, the register
+file and the requests to the core follow the synchronized reset alone, so
+the ready outputs and ``irq`` are 0 from the second ``axi_aclk`` edge after
+``axi_aresetn`` falls and no transfer is accepted while the reset is in
+force. Between the fall and that edge a ready may rise, since no waiting
+response holds it back any more; a valid offered then is never taken, and
+the master holds its valids low during reset.
+
+If the pin is low at one edge only (A0) and high again at A1, the valids'
+clear ends when the pin rises and the AXI reset is asserted just after A1
+as usual. A write or read taken at A0 can then raise its valid just after
+A1, and the AXI reset clears it again within that cycle, so no edge samples
+it at 1.
+
+A read registered at edge X shows ``STATUS`` bit 1 set
 when the core reset is in force just before X. While only the core reset is in force the
 slave runs, and the register file takes writes. Load requests written then
 stay pending until the core takes them after its reset.

@@ -69,7 +69,11 @@ A0, the internal reset is asserted just after A1, so registers take their
 reset values after A1 and nothing that they took at A1 remains. The synchronized reset drives the
 asynchronous clear of the domain's registers, but it only changes on the
 domain's clock edges, so no clear ever lands inside the other domain's
-setup window. Both clocks must run while either reset is asserted. In
+setup window. The AXI slave's ``s_axi_bvalid`` and ``s_axi_rvalid`` are
+also cleared by ``axi_aresetn`` itself, through an AND with the
+synchronized reset, so that they are 0 at A0 already, as the AXI protocol
+asks of a slave in reset; both are read in the AXI domain alone (interface
+document, Reset timing). Both clocks must run while either reset is asserted. In
 ``test_mode`` the synchronizers are bypassed and the pins reach the
 registers directly.
 

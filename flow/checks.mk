@@ -51,12 +51,13 @@ check-xprop-netlist:
 	test -f $(XPROP_NETLIST) || { echo "no netlist at $(XPROP_NETLIST)"; exit 1; }
 	$(call xprop_run,$(CHECK_DIR)/xprop_netlist,$(SIM_GATE_MODELS) $(XPROP_NETLIST))
 
-# A copy of the register file whose bvalid has lost its reset must fail.
+# A copy of the register file whose bvalid has lost its reset (the first
+# assignment of 0 to it) must fail.
 XPROP_BROKEN := $(CHECK_DIR)/xprop_test/rdfe_axi_regs.sv
 
 check-xprop-test:
 	rm -rf $(CHECK_DIR)/xprop_test && mkdir -p $(CHECK_DIR)/xprop_test
-	sed "/^ *s_axi_bvalid  <= 1'b0;/d" rtl/rdfe_axi_regs.sv > $(XPROP_BROKEN)
+	sed "0,/^ *s_axi_bvalid <= 1'b0;/{//d}" rtl/rdfe_axi_regs.sv > $(XPROP_BROKEN)
 	test $$(diff rtl/rdfe_axi_regs.sv $(XPROP_BROKEN) | grep -c '^<') -eq 1
 	! { $(call sim_check,reset_xprop_tb,$(SIM_RTL_MODELS) $(patsubst rtl/rdfe_axi_regs.sv,$(XPROP_BROKEN),$(RTL)) \
 	  tests/reset_xprop_tb.sv,$(CHECK_DIR)/xprop_test/sim.log); }

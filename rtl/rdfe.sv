@@ -93,6 +93,7 @@ module rdfe #(
   ) u_axi_regs (
     .axi_clk          (axi_aclk),
     .axi_rst_n        (axi_rst_n),
+    .axi_pin_rst_n    (axi_aresetn),
     .core_rst_n       (core_rst_n),
     .s_axi_awaddr     (s_axi_awaddr),
     .s_axi_awvalid    (s_axi_awvalid),

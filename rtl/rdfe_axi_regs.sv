@@ -3,7 +3,8 @@ module rdfe_axi_regs #(
   parameter int FINGERS = 8
 ) (
   input  logic                  axi_clk,
-  input  logic                  axi_rst_n,
+  input  logic                  axi_rst_n,       // synchronized AXI reset
+  input  logic                  axi_pin_rst_n,   // axi_aresetn as it comes from the pin
   input  logic                  core_rst_n,
 
   input  logic [11:0]           s_axi_awaddr,
@@ -127,7 +128,6 @@ module rdfe_axi_regs #(
     if (!axi_rst_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
-      s_axi_bvalid  <= 1'b0;
       s_axi_bresp   <= RESP_OKAY;
       aw_held       <= 1'b0;
       w_held        <= 1'b0;
@@ -155,11 +155,29 @@ module rdfe_axi_regs #(
       if (commit) begin
         aw_held      <= 1'b0;
         w_held       <= 1'b0;
-        s_axi_bvalid <= 1'b1;
         s_axi_bresp  <= is_mapped(wr_addr) ? RESP_OKAY : RESP_SLVERR;
-      end else if (s_axi_bvalid && s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
       end
+    end
+  end
+
+  // RESPONSE VALIDS
+  // A slave drives BVALID and RVALID low during reset (AMBA AXI protocol
+  // specification, Reset). Their clear is the AND of the pin and the
+  // synchronized reset, so they fall as soon as axi_aresetn is low and are
+  // released with the rest of the slave, by the synchronized reset (the
+  // interface, Reset timing). Every other register of the slave keeps the
+  // synchronized reset alone.
+  logic valid_rst_n;
+
+  assign valid_rst_n = axi_rst_n & axi_pin_rst_n;
+
+  always_ff @(posedge axi_clk or negedge valid_rst_n) begin
+    if (!valid_rst_n) begin
+      s_axi_bvalid <= 1'b0;
+    end else if (commit) begin
+      s_axi_bvalid <= 1'b1;
+    end else if (s_axi_bvalid && s_axi_bready) begin
+      s_axi_bvalid <= 1'b0;
     end
   end
 
@@ -351,7 +369,6 @@ module rdfe_axi_regs #(
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       s_axi_arready <= 1'b0;
-      s_axi_rvalid  <= 1'b0;
       s_axi_rdata   <= '0;
       s_axi_rresp   <= RESP_OKAY;
       ar_held       <= 1'b0;
@@ -367,12 +384,20 @@ module rdfe_axi_regs #(
 
       if (ar_held) begin
         ar_held      <= 1'b0;
-        s_axi_rvalid <= 1'b1;
         s_axi_rdata  <= rd_value;
         s_axi_rresp  <= is_mapped(rd_addr) ? RESP_OKAY : RESP_SLVERR;
-      end else if (s_axi_rvalid && s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
       end
+    end
+  end
+
+  // Cleared by the pin as well, as BVALID is (RESPONSE VALIDS above)
+  always_ff @(posedge axi_clk or negedge valid_rst_n) begin
+    if (!valid_rst_n) begin
+      s_axi_rvalid <= 1'b0;
+    end else if (ar_held) begin
+      s_axi_rvalid <= 1'b1;
+    end else if (s_axi_rvalid && s_axi_rready) begin
+      s_axi_rvalid <= 1'b0;
     end
   end
 

@@ -215,6 +215,7 @@ module rdfe_tb;
   bit core_reset_acted = 1'b0;
   int axi_high_count = 0;                  // consecutive AXI edges sampling axi_aresetn high
   int axi_low_count = 0;
+  bit axi_ran = 1'b0;                      // the AXI side has left its reset once
   bit axi_reset_acted = 1'b0;
   bit axi_in_force = 1'b0;
   bit axi_in_force_before = 1'b0;
@@ -429,6 +430,7 @@ module rdfe_tb;
         axi_low_count++;
         axi_high_count = 0;
       end
+      axi_ran = axi_ran || axi_high_count >= 3;
       axi_in_force_before = axi_in_force;
       if (axi_aresetn === 1'b1)
         axi_in_force = axi_in_force && axi_high_count == 1;
@@ -464,6 +466,9 @@ module rdfe_tb;
                              irq} !== 6'b0)
       fail($sformatf("AXI reset in force but ready, valid or irq is not 0 (aw %b w %b ar %b b %b r %b irq %b)",
                      s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq));
+    // A slave drives BVALID and RVALID low during reset (AMBA AXI, Reset).
+    if (axi_ran && axi_low_count >= 1 && {s_axi_bvalid, s_axi_rvalid} !== 2'b0)
+      fail($sformatf("axi_aresetn sampled low but bvalid %b rvalid %b", s_axi_bvalid, s_axi_rvalid));
     if (core_low_count >= 2 && llr_valid !== 1'b0)
       fail("llr_valid is not 0 while the core reset is in force");
   endfunction
@@ -918,6 +923,7 @@ module rdfe_tb;
 
   // RESET EDGES RUN
   task automatic run_reset_edges();
+    longint fall_edge;
     longint release_edge;
     longint stream_end;
     longint first_sample;
@@ -975,6 +981,32 @@ module rdfe_tb;
       expect_read(addr_weight(offset), 32'h1234_0000 + offset, "write taken once after the release");
     end
     expect_read(ADDR_CTRL, 32'h0, "transfer withdrawn during the AXI reset was not taken");
+
+    // AXI reset of one AXI edge while a write and a read response wait
+    wait_idle();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    s_axi_awaddr = ADDR_IRQ_ENABLE;
+    s_axi_wdata = 32'h3;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = ADDR_ID;
+    s_axi_arvalid = 1'b1;
+    wait_edges(2);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    wait_edges(4);
+    check(s_axi_bvalid === 1'b1 && s_axi_rvalid === 1'b1, "write and read responses wait with bready and rready low");
+    fall_edge = next_edge() + 2;
+    plan_axi_reset(fall_edge, 1'b0);
+    to_edge(fall_edge + 1);
+    plan_axi_reset(fall_edge + 2, 1'b1);
+    wait_edges(16);
+    check(s_axi_bvalid === 1'b0 && s_axi_rvalid === 1'b0, "responses withdrawn by the AXI reset");
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
 
     // core reset in force, slave running
     expect_read(ADDR_STATUS, 32'h2, "STATUS during the core reset");

@@ -2,8 +2,9 @@
 source [file join [file dirname [info script]] .. fast rdfe_func_fast.sdc]
 
 # RESET PORTS
-# In functional mode each reset pin reaches only the first stage of its
-# synchronizer, and the clears come from that synchronizer's register. The
+# In functional mode each reset pin reaches the first stage of its
+# synchronizer, and axi_aresetn also the clears of the two AXI response
+# valids; every other clear comes from a synchronizer's register. The
 # crossing bound on the pins would keep every enable behind a clear from its
 # clock gate, so synthesis times the pins as ordinary inputs at their 50%
 # budget instead, which is the tighter constraint.

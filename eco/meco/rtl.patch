@@ -1,6 +1,6 @@
 --- a/rtl/rdfe.sv
 +++ b/rtl/rdfe.sv
-@@ -387,7 +387,7 @@
+@@ -388,7 +388,7 @@
      .soft_combined (soft_combined),
      .soft_i        (soft_i),
      .soft_q        (soft_q),

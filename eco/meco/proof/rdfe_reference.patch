@@ -1,6 +1,6 @@
 --- a/rtl/rdfe.sv
 +++ b/rtl/rdfe.sv
-@@ -378,6 +378,14 @@
+@@ -379,6 +379,14 @@
      .err_valid       (err_valid)
    );
  
@@ -15,7 +15,7 @@
    rdfe_demapper u_demapper (
      .clk           (clk),
      .rst_n         (core_rst_n),
-@@ -387,7 +395,7 @@
+@@ -388,7 +396,7 @@
      .soft_combined (soft_combined),
      .soft_i        (soft_i),
      .soft_q        (soft_q),
