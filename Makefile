@@ -5,6 +5,16 @@ FINGERS ?= 6
 RTL := $(shell cat rtl/files.f 2>/dev/null)
 PDK_LIBS := $(PDK_ROOT)/sky130A/libs.ref
 
+# Release 4.0's sources, from which every layout is synthesized, and the
+# folders of the response-valid clear that each final layout then takes in
+# metal (eco/valid.mk)
+VALID_DIR := $(BUILD)/valid
+BEFORE_SRC := $(VALID_DIR)/before
+BEFORE_RTL := $(addprefix $(BEFORE_SRC)/,$(RTL))
+VALID_SYNTH := $(VALID_DIR)/synth
+VALID_LP_SYNTH := $(VALID_DIR)/lp_synth
+VALID_FAST_SYNTH := $(VALID_DIR)/fast_synth
+
 .PHONY: all ci cases-check early signoff picture power-sources clean
 
 all: place
@@ -27,6 +37,7 @@ include lp/trials.mk
 include lp/hold_cases.mk
 include fast/fast.mk
 include compact/compact.mk
+include eco/valid.mk
 
 # CHECKS
 ci:
@@ -39,17 +50,21 @@ early: $(BUILD)/pnr/3_place.odb
 	signoff run signoff/rdfe.toml --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early
 
 # SIGN-OFF
-# The six layouts from the sources: the first revision to GDS, the ECO
-# rounds of the second and its GDS, the metal-only stage of the third with
-# its patched sources, cases and synthesis, then the low-power revision, the
-# 100 MHz grade and the compact derivative side by side. The project's own
-# checks, proofs and hand-off views of each then run beside one whole
-# sign-off run of each, the runs one after the other, and the clock, gating
-# and power figures of the last four follow.
+# The six layouts from release 4.0's sources: the first revision to GDS, the
+# ECO rounds of the second and its GDS, the metal-only stage of the third
+# with its patched sources, cases and synthesis, then the low-power
+# revision, the 100 MHz grade and the compact derivative side by side. Each
+# final layout then takes the response-valid clear in metal, and the mended
+# sources are synthesized. The project's own checks, proofs and hand-off
+# views of each then run beside one whole sign-off run of each, the runs one
+# after the other, and the clock, gating and power figures of the last four
+# follow.
 .PHONY: signoff-checks signoff-runs signoff-figures
 
 signoff: final eco meco meco-synth meco-cases lp-synth fast-synth $(BUILD)/pnr/rdfe_power.toml
 	$(MAKE) -j3 lp-final fast-final compact-final
+	$(MAKE) valid-synth
+	$(MAKE) -j2 valid
 	$(MAKE) -j2 signoff-checks signoff-runs
 	$(MAKE) signoff-figures
 
@@ -64,6 +79,8 @@ signoff-checks:
 	$(MAKE) check-mutant-proof check-mutant-proof-test
 	$(MAKE) eq PNR_NETLIST=$(BUILD)/pnr/6_final.v
 	$(MAKE) eco-eq eco-checks
+	$(MAKE) valid-checks
+	$(MAKE) valid-proofs
 	$(MAKE) meco-proof meco-proof-test meco-frozen-bench meco-bench-sim
 	$(MAKE) meco-reports meco-checks
 	$(MAKE) views views-readback REV=base

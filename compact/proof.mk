@@ -1,11 +1,15 @@
 # PROOF OF THE COMPACT LAYOUT
-# The compact's layout netlist is proved against a reference of the
-# low-power sources in LP_SRC with the low-power proof's two block jobs.
+# The compact's final layout netlist, with the response-valid clear
+# (eco/valid.mk), is proved against a reference of the low-power sources in
+# LP_SRC with the low-power proof's two block jobs. A netlist of release
+# 4.0's sources, such as a trial's, takes COMPACT_REFERENCE_SRC=LP_BEFORE_SRC
+# and a COMPACT_PROOF_DIR of its own.
 # Layout keeps the register names of the low-power synthesis, so the paired
 # job takes that synthesis' hints. Shift is held off and scan_out leaves both
 # designs, as for the placed netlist of the base.
 COMPACT_PROOF_DIR := $(COMPACT_DIR)/proof
-COMPACT_PROOF_NETLIST ?= $(COMPACT_DIR)/pnr/6_final.v
+COMPACT_PROOF_NETLIST ?= $(VALID_DIR)/compact/final.v
+COMPACT_REFERENCE_SRC ?= $(LP_SRC)
 COMPACT_REFERENCE := $(COMPACT_PROOF_DIR)/reference
 COMPACT_FAULT_DIR := $(COMPACT_PROOF_DIR)/faults/read_address_swapped
 COMPACT_FAULT_MACRO := u_sram_b1_even.u_macro
@@ -21,9 +25,9 @@ compact-proof-netlist:
 	@echo "layout netlist $(COMPACT_PROOF_NETLIST)"
 
 # REFERENCE
-$(COMPACT_REFERENCE)/in/ref.v: $(LP_SRC)/patched $(SRAM_LIB)
+$(COMPACT_REFERENCE)/in/ref.v: $(COMPACT_REFERENCE_SRC)/patched $(SRAM_LIB)
 	rm -rf $(COMPACT_REFERENCE)
-	$(call compact_reference,$(COMPACT_REFERENCE),$$(cat $(LP_SRC)/files.f))
+	$(call compact_reference,$(COMPACT_REFERENCE),$$(cat $(COMPACT_REFERENCE_SRC)/files.f))
 
 # PROOF
 # The two jobs are apart, so that make -j2 runs them side by side within

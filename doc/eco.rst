@@ -261,3 +261,61 @@ Why the clip before the registers failed
   split the proof in three. After the registers, the copies that the flow
   already buffered toward the top edge carry the value with buf_4 and
   buf_6 drivers and run past modules 79 and 80.
+
+Response-valid clear
+--------------------
+
+The AXI protocol has a slave drive BVALID and RVALID low during reset
+(AMBA AXI protocol specification, Reset). Up to release 4.0 both registers
+took the synchronized AXI reset alone, which acts only after the second
+``axi_aclk`` edge that samples ``axi_aresetn`` low, so a response that
+waited when the pin fell stayed visible for that edge. The mended slave
+clears the two registers with the AND of the pin and the synchronized
+reset (interface, Reset timing); nothing else in the RTL changes.
+
+Every revision carries the mend, and every layout of release 4.0 takes it
+in metal alone, through one spare AND gate, so that no cell is added,
+moved or resized and the clock tree and grid stay as they are.
+
+Sources
+  ``eco/valid/rtl.patch`` (``make valid-patch``, from the repository) turns
+  release 4.0's RTL into the mended RTL. The layouts are built from
+  release 4.0's sources: make takes the patch back on copies in
+  ``build/valid/before``, and the first revision's synthesis and the
+  low-power copies of the low-power revision, the grade and the compact
+  read those copies, so that every layout comes out as in release 4.0.
+  The mended sources are synthesized as well (``make valid-synth``); those
+  netlists are the ones that sign-off compares each final layout with.
+
+Edits
+  ``eco/valid/edits.py`` reads a revision's final DEF. It finds the two
+  valid registers, the pin's net at the first stage of the AXI
+  synchronizer and the synchronized reset at the BVALID register's clear,
+  and checks that both registers' clears come from the synchronizer's
+  output, and the pin's net from the pin, through buffers alone. It then
+  takes the free spare AND gate with the least summed distance to the two
+  registers and the two nets and writes five connection edits: A to the
+  pin's net, B to the synchronized reset, X to a new net
+  ``u_axi_regs.valid_rst_n``, and both clears onto that net. The second
+  and third revisions keep the first revision's logic and cells, so they
+  take its spare (module 78), and the other three choose their own.
+
+Routing
+  The edits go through the metal-only stage of the third revision
+  (``eco/metal.tcl``, ``eco/splice_def.py``, ``eco/metal_final.tcl``) on
+  each revision's final DEF, with the router at four threads and on met1
+  to met4. The five changed nets are the pin's net, the two reset nets
+  that the clears leave, the module's tie net and the new net.
+
+Checking
+  ``make valid-checks`` holds each result to its base: only the listed
+  nets differ and no clock net (``scripts/compare_wires.py --changed``),
+  the grid below met5 is equal, every spare stays where the base has it
+  and the used ones drive a load, the masks change on the routing layers
+  alone (``scripts/check_masks.py``), and the scan chains trace flop for
+  flop as the base's. A copy with a clock wire moved by a track fails the
+  wiring comparison. ``make valid-proofs`` proves the first two
+  revisions' final netlists equal to the mended RTL and the low-power
+  revision's, the grade's and the compact's to the mended low-power
+  sources, with the hints of the synthesis that each layout comes from;
+  ``make meco-eq`` proves the third revision's against its patched RTL.

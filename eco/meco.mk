@@ -177,10 +177,11 @@ meco-check-spares-test: $(MECO_LAYOUT)/final.odb
 	@echo "meco-check-spares rejects an idle spare listed as used"
 
 # EQUIVALENCE
-# The patched netlist against the third revision's RTL, with the hints of
-# the synthesis that the layout comes from.
-meco-eq: $(MECO_LAYOUT)/final.odb $(MECO_SRC)/patched
-	$(MAKE) eq-placed PNR_NETLIST=$(MECO_LAYOUT)/final.v EQ_DIR=$(MECO_DIR)/eq EQ_RTL="$(MECO_RTL)"
+# The third revision's final netlist, with the response-valid clear
+# (eco/valid.mk), against its patched RTL, with the hints of the synthesis
+# that the layout comes from.
+meco-eq: $(VALID_DIR)/meco/final.odb $(MECO_SRC)/patched
+	$(MAKE) eq-placed PNR_NETLIST=$(VALID_DIR)/meco/final.v EQ_DIR=$(MECO_DIR)/eq EQ_RTL="$(MECO_RTL)"
 
 # OWN CHECKS ON THE THIRD REVISION
 # The bit-0 port buffers leave the register nets, and every other load

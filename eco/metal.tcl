@@ -1,5 +1,7 @@
 # METAL-ONLY CHANGE, ROUTING SESSION
-# A scratch session on the second revision's DEF. The router rewires
+# A scratch session on the DEF that MECO_BASE_DEF names: the second
+# revision's for the third revision's change, each revision's final DEF for
+# the response-valid clear (eco/valid.mk). The router rewires
 # neighbours and clock trunks on a routed database whatever their wire type
 # or dont_touch, and antenna repair adds diodes, so every net that the patch
 # does not change is turned into a special net with its own shapes as

@@ -1,6 +1,7 @@
 # METAL-ONLY CHANGE, FINAL SESSION
-# Reads the patched DEF, checks it as the flow's final stage checks a
-# layout, and writes the third revision's database and netlist.
+# Reads the patched DEF in MECO_LAYOUT, checks it as the flow's final stage
+# checks a layout, and writes its database and netlist: the third
+# revision's, or a revision's with the response-valid clear (eco/valid.mk).
 source [file join [file dirname [info script]] .. flow common.tcl]
 set stage_dir $::env(MECO_LAYOUT)
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
@@ -10,9 +11,9 @@ read_def $stage_dir/final.def
 set block [ord::get_db_block]
 
 # DONT_TOUCH
-# DEF carries no dont_touch, so the marks of the second revision are set
-# again: on every spare and tie net, except the spares that the change uses
-# and the tie nets of their modules.
+# DEF carries no dont_touch, so the marks of the base layout are set again:
+# on every spare and tie net, except the spares that the changes use
+# (MECO_USED) and the tie nets of their modules.
 array set used {}
 set used_file [open $::env(MECO_USED)]
 while {[gets $used_file name] >= 0} {

@@ -20,7 +20,7 @@ FAST_SYNTH := $(FAST_DIR)/synth
 
 fast-synth: $(FAST_SYNTH)/rdfe.v
 
-$(FAST_SYNTH)/rdfe.v: $(LP_SRC)/patched tools/synth_lp.tcl $(FAST_SDC_FILES) $(SRAM_LIB) $(SYNTH_DIR)/fingers \
+$(FAST_SYNTH)/rdfe.v: $(LP_SYNTH_SRC)/patched tools/synth_lp.tcl $(FAST_SDC_FILES) $(SRAM_LIB) $(SYNTH_DIR)/fingers \
     lp/gate_budget.tcl
 	rm -rf $(FAST_SYNTH) && mkdir -p $(FAST_SYNTH)
 	$(call lp_synth_pass,$(FAST_SYNTH)/pass1,,$(FAST_SYNTH_SDC))
@@ -136,7 +136,7 @@ FAST_TRIAL_SYNTH := $(FAST_TRIAL)/synth
 
 fast-trial-synth: $(FAST_TRIAL_SYNTH)/rdfe.v
 
-$(FAST_TRIAL_SYNTH)/rdfe.v: $(LP_SRC)/patched tools/synth_lp.tcl $(FAST_SDC_FILES) $(SRAM_LIB) $(SYNTH_DIR)/fingers \
+$(FAST_TRIAL_SYNTH)/rdfe.v: $(LP_SYNTH_SRC)/patched tools/synth_lp.tcl $(FAST_SDC_FILES) $(SRAM_LIB) $(SYNTH_DIR)/fingers \
     lp/gate_budget.tcl
 	rm -rf $(FAST_TRIAL_SYNTH) && mkdir -p $(FAST_TRIAL_SYNTH)
 	$(call lp_synth_pass,$(FAST_TRIAL_SYNTH)/pass1,,$(FAST_SYNTH_SDC))

@@ -1,6 +1,7 @@
 # PROOF OF THE 100 MHZ GRADE
-# The grade's netlist is proved against a reference of the low-power
-# revision's sources in LP_SRC, which the grade takes unchanged. Synthesis
+# The grade's synthesis of the mended sources (eco/valid.mk) is proved
+# against a reference of the low-power revision's sources in LP_SRC, which
+# the grade takes unchanged; its final layout is proved by valid-proofs. Synthesis
 # moves and copies no register, so the paired job holds every register of
 # the netlist to the one of the same name in the reference.
 FAST_PROOF_DIR := $(FAST_DIR)/proof
@@ -23,14 +24,14 @@ $(FAST_REFERENCE)/in/ref.v: $(LP_SRC)/patched $(SRAM_LIB)
 fast-proof: fast-proof-block fast-proof-reset
 	@echo "the grade's netlist equals the low-power sources, register by register and from both resets"
 
-fast-proof-block: $(FAST_SYNTH)/rdfe.v $(FAST_REFERENCE)/in/ref.v
+fast-proof-block: $(VALID_FAST_SYNTH)/rdfe.v $(FAST_REFERENCE)/in/ref.v
 	rm -rf $(FAST_PROOF_DIR)/block
-	$(call lp_block_inputs,$(FAST_PROOF_DIR)/block,$(FAST_SYNTH))
+	$(call lp_block_inputs,$(FAST_PROOF_DIR)/block,$(VALID_FAST_SYNTH))
 	$(call lp_eq_job,$(FAST_PROOF_DIR)/block,$(FAST_REFERENCE),$(LP_PAIRED_JOB),0)
 
-fast-proof-reset: $(FAST_SYNTH)/rdfe.v $(FAST_REFERENCE)/in/ref.v
+fast-proof-reset: $(VALID_FAST_SYNTH)/rdfe.v $(FAST_REFERENCE)/in/ref.v
 	rm -rf $(FAST_PROOF_DIR)/reset
-	$(call lp_block_inputs,$(FAST_PROOF_DIR)/reset,$(FAST_SYNTH))
+	$(call lp_block_inputs,$(FAST_PROOF_DIR)/reset,$(VALID_FAST_SYNTH))
 	$(call lp_eq_job,$(FAST_PROOF_DIR)/reset,$(FAST_REFERENCE),$(LP_RESET_JOB),0)
 
 # LATE READ ADDRESS

@@ -2,28 +2,28 @@
 # REV=base takes the first revision's routed layout, REV=eco the layout of
 # the timing ECO, REV=meco that of the metal-only change, REV=lp the
 # low-power revision's layout, REV=fast the 100 MHz grade's and REV=compact
-# the compact derivative's. Each
-# revision's views go to a folder of their own.
+# the compact derivative's, each with the response-valid clear
+# (eco/valid.mk). Each revision's views go to a folder of their own.
 REV ?= base
 VIEWS_DIR := $(BUILD)/views/$(REV)
 
 ifeq ($(REV),base)
-VIEWS_LAYOUT := $(BUILD)/pnr/6_final
+VIEWS_LAYOUT := $(VALID_DIR)/base/final
 VIEWS_SDC_func := constraints/rdfe_func.sdc
 else ifeq ($(REV),eco)
-VIEWS_LAYOUT := $(BUILD)/eco/final
+VIEWS_LAYOUT := $(VALID_DIR)/eco/final
 VIEWS_SDC_func := constraints/eco/rdfe_func_eco.sdc
 else ifeq ($(REV),meco)
-VIEWS_LAYOUT := $(BUILD)/meco/layout/final
+VIEWS_LAYOUT := $(VALID_DIR)/meco/final
 VIEWS_SDC_func := constraints/eco/rdfe_func_eco.sdc
 else ifeq ($(REV),lp)
-VIEWS_LAYOUT := $(BUILD)/lp/pnr/6_final
+VIEWS_LAYOUT := $(VALID_DIR)/lp/final
 VIEWS_SDC_func := constraints/eco/rdfe_func_eco.sdc
 else ifeq ($(REV),fast)
-VIEWS_LAYOUT := $(BUILD)/fast/pnr/6_final
+VIEWS_LAYOUT := $(VALID_DIR)/fast/final
 VIEWS_SDC_func := constraints/fast/rdfe_func_fast.sdc
 else ifeq ($(REV),compact)
-VIEWS_LAYOUT := $(BUILD)/compact/pnr/6_final
+VIEWS_LAYOUT := $(VALID_DIR)/compact/final
 VIEWS_SDC_func := constraints/eco/rdfe_func_eco.sdc
 else
 $(error REV is base, eco, meco, lp, fast or compact, not $(REV))

@@ -1,12 +1,17 @@
 # LOW-POWER REVISION (rdfe_lp)
 # A new full-layer layout of the 83.2 MHz block with the third revision's
-# function, the symmetric clip before the LLR registers. The frozen RTL,
-# model, generator and bench stay as they are; make applies the patches to
-# copies in LP_SRC, and design_lp.json names those copies. The bench and the
+# function, the symmetric clip before the LLR registers. The RTL, model,
+# generator and bench stay as they are; make applies the patches to copies
+# in LP_SRC, and design_lp.json names those copies. The bench and the
 # generator take the third revision's locked patches, so the cases are those
 # of the third revision (build/meco/cases, which the patched bench reads).
+# The layouts of the low-power revision, the grade and the compact are
+# synthesized from the same patches on release 4.0's RTL, in LP_BEFORE_SRC
+# (eco/valid.mk); LP_SYNTH_SRC names the copies that a synthesis reads.
 LP_DIR := $(BUILD)/lp
 LP_SRC := $(LP_DIR)/src
+LP_BEFORE_SRC := $(LP_DIR)/before_src
+LP_SYNTH_SRC ?= $(LP_BEFORE_SRC)
 LP_PATCHES := lp/rtl.patch eco/meco/model.patch eco/meco/cases.patch eco/meco/bench.patch
 LP_RTL := $(addprefix $(LP_SRC)/,$(RTL))
 
@@ -15,20 +20,26 @@ LP_RTL := $(addprefix $(LP_SRC)/,$(RTL))
 lp-src: $(LP_SRC)/patched
 lp-cases: lp-src meco-cases
 
-# Fresh copies of the frozen sources, then every patch in its order. A patch
-# that does not apply cleanly (fuzz or offset refused) stops the build. The
-# RTL patch may change the demapper alone.
-$(LP_SRC)/patched: $(RTL) rtl/files.f model/rdfe_model.py model/gen_cases.py tb/rdfe_tb.sv $(LP_PATCHES) lp/lp.mk
-	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
-	cp -r rtl model tb $(LP_SRC)/
+# Fresh copies of the RTL folder $(2) in $(1), with the model and bench, then
+# every patch in its order. A patch that does not apply cleanly (fuzz
+# refused) stops the build. The RTL patch may change the demapper alone.
+# $(3) is what the copy of $(2) is made from.
+define lp_src_copy
+$(1)/patched: $(3) rtl/files.f model/rdfe_model.py model/gen_cases.py tb/rdfe_tb.sv $(LP_PATCHES) lp/lp.mk
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r $(2) $(1)/rtl
+	cp -r model tb $(1)/
 	for p in $(LP_PATCHES); do \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_SRC) < $$p > $(LP_SRC)/$$(basename $$p .patch).out \
-	    || { cat $(LP_SRC)/$$(basename $$p .patch).out; exit 1; }; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $$$$p > $(1)/$$$$(basename $$$$p .patch).out \
+	    || { cat $(1)/$$$$(basename $$$$p .patch).out; exit 1; }; \
 	done
-	test "$$(diff -rq rtl $(LP_SRC)/rtl | wc -l)" -eq 1
-	! diff -q rtl/rdfe_demapper.sv $(LP_SRC)/rtl/rdfe_demapper.sv > /dev/null
-	sed 's|^rtl/|$(LP_SRC)/rtl/|' rtl/files.f > $(LP_SRC)/files.f
-	touch $@
+	test "$$$$(diff -rq $(2) $(1)/rtl | wc -l)" -eq 1
+	! diff -q $(2)/rdfe_demapper.sv $(1)/rtl/rdfe_demapper.sv > /dev/null
+	sed 's|^rtl/|$(1)/rtl/|' rtl/files.f > $(1)/files.f
+	touch $$@
+endef
+$(eval $(call lp_src_copy,$(LP_SRC),rtl,$(RTL)))
+$(eval $(call lp_src_copy,$(LP_BEFORE_SRC),$(BEFORE_SRC)/rtl,$(BEFORE_SRC)/patched))
 
 # SYNTHESIS
 # The first pass gates every bank of four or more registers under one load
@@ -45,7 +56,7 @@ lp-synth: $(LP_SYNTH)/rdfe.v
 
 # One pass into $(1), with the banks of list $(2) kept ungated, under the
 # synthesis constraints $(3) (the low-power revision's if empty)
-lp_synth_pass = mkdir -p $(1) && FINGERS=$(FINGERS) THREADS=$(THREADS) $(SYNTH_RUN) tools/synth_lp.tcl $(LP_SRC)/files.f \
+lp_synth_pass = mkdir -p $(1) && FINGERS=$(FINGERS) THREADS=$(THREADS) $(SYNTH_RUN) tools/synth_lp.tcl $(LP_SYNTH_SRC)/files.f \
   $(SRAM_LIB) $(1) $(or $(3),$(LP_SYNTH_SDC)) $(2) > $(1)/synth.log 2>&1 && grep -E 'FLOW-040|SEQ-011' $(1)/synth.log \
   || { tail -20 $(1)/synth.log; exit 1; }
 
@@ -54,7 +65,7 @@ lp_gate_budget = GATE_NETLIST=$(1)/rdfe.v GATE_SDC=$(ECO_SDC) GATE_BUDGET=$(2) G
   $(call pnr_run_threads,4) lp/gate_budget.tcl > $(1)/budget.log 2>&1 && tail -1 $(1)/budget.log \
   || { tail -5 $(1)/budget.log; exit 1; }
 
-$(LP_SYNTH)/rdfe.v: $(LP_SRC)/patched tools/synth_lp.tcl $(SDC_FILES) $(ECO_SDC) $(LP_SYNTH_SDC) $(SRAM_LIB) \
+$(LP_SYNTH)/rdfe.v: $(LP_SYNTH_SRC)/patched tools/synth_lp.tcl $(SDC_FILES) $(ECO_SDC) $(LP_SYNTH_SDC) $(SRAM_LIB) \
     $(SYNTH_DIR)/fingers lp/gate_budget.tcl
 	rm -rf $(LP_SYNTH) && mkdir -p $(LP_SYNTH)
 	$(call lp_synth_pass,$(LP_SYNTH)/pass1,)

@@ -1,5 +1,7 @@
 # PROOF OF THE LOW-POWER CLIPPING
-# The low-power netlist is proved equal to the frozen RTL with the LLR map on
+# The low-power synthesis of the mended sources (eco/valid.mk), the netlist
+# that sign-off compares the final layout with, is proved equal to the RTL
+# with the LLR map on
 # the next state of the LLR register, so that every register of the netlist
 # pairs by name with one of the reference. A proof on the demapper alone ties
 # that reference to the frozen demapper with the map after its register.
@@ -32,14 +34,14 @@ lp-proof: lp-proof-block lp-proof-reset lp-proof-demapper
 	@echo "the low-power block equals the frozen RTL with the map before the LLR register, register by register and from both resets"
 	@echo "the patched demapper and that of the reference equal the frozen one with the map after its register, from reset"
 
-lp-proof-block: $(LP_SYNTH)/rdfe.v $(LP_REFERENCE)/in/ref.v
+lp-proof-block: $(VALID_LP_SYNTH)/rdfe.v $(LP_REFERENCE)/in/ref.v
 	rm -rf $(LP_PROOF_DIR)/block
-	$(call lp_block_inputs,$(LP_PROOF_DIR)/block,$(LP_SYNTH))
+	$(call lp_block_inputs,$(LP_PROOF_DIR)/block,$(VALID_LP_SYNTH))
 	$(call lp_eq_job,$(LP_PROOF_DIR)/block,$(LP_REFERENCE),$(LP_PAIRED_JOB),0)
 
-lp-proof-reset: $(LP_SYNTH)/rdfe.v $(LP_REFERENCE)/in/ref.v
+lp-proof-reset: $(VALID_LP_SYNTH)/rdfe.v $(LP_REFERENCE)/in/ref.v
 	rm -rf $(LP_PROOF_DIR)/reset
-	$(call lp_block_inputs,$(LP_PROOF_DIR)/reset,$(LP_SYNTH))
+	$(call lp_block_inputs,$(LP_PROOF_DIR)/reset,$(VALID_LP_SYNTH))
 	$(call lp_eq_job,$(LP_PROOF_DIR)/reset,$(LP_REFERENCE),$(LP_RESET_JOB),0)
 
 # The reference's own demapper is proved too. Its outputs reach only ports,

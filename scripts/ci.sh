@@ -43,6 +43,10 @@ step equivalence make eq
 step spares make check-spares check-spares-test
 step signoff_early signoff run signoff/rdfe.toml --early "$BUILD/pnr/3_place.def" --out "$BUILD/signoff_early"
 
+# RESPONSE-VALID CLEAR IN METAL ON THE ROUTED BASE, ITS CHECKS AND PROOF
+step valid_base make valid-check-base valid-check-wires-test
+step valid_proof_base make valid-proof-base
+
 # THIRD REVISION: PATCHED SOURCES, CASES AND BENCH, MASK CHECK'S OWN TEST
 step meco_bench make meco-bench THREADS=4
 step masks_test make check-masks-test
@@ -65,7 +69,8 @@ step fast_proof_test make fast-proof-test THREADS=4
 # COMPACT DERIVATIVE: THE BUILT FIELD TO GLOBAL ROUTE, ITS FLOORPLAN CHECK, SWAPPED READ ADDRESS; OPERAND-HOLD CASES
 step compact_trial make compact-trial-62c THREADS=4
 step compact_floorplan make compact-check-floorplan compact-check-floorplan-test COMPACT_PNR="$BUILD/compact/trial_62c/pnr"
-step compact_proof_test make compact-proof-test THREADS=4 COMPACT_PROOF_NETLIST="$BUILD/compact/trial_62c/pnr/3_place.v"
+step compact_proof_test make compact-proof-test THREADS=4 COMPACT_PROOF_NETLIST="$BUILD/compact/trial_62c/pnr/3_place.v" \
+  COMPACT_REFERENCE_SRC="$BUILD/lp/before_src" COMPACT_PROOF_DIR="$BUILD/compact/trial_62c/proof"
 step hold_cases make lp-hold-cases THREADS=4
 
 echo

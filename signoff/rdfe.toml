@@ -4,9 +4,10 @@ patience = 3
 related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
-synth = "build/synth/rdfe.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+# The layout judged: the first revision with the response-valid clear
+synth = "build/valid/synth/rdfe.v"
+def = "build/valid/base/final.def"
+gds = "build/valid/base/final.gds"
 
 # MODES
 [[mode]]
@@ -31,6 +32,15 @@ stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
 
 # CROSSINGS
+# The pin's clear of the two response valids comes first, so that the
+# synchronizer entry takes the rest of each pin's fan-out.
+[[crossing]]
+scheme = "other"
+from = ["axi_aresetn"]
+to = ["u_axi_regs.s_axi_bvalid*", "u_axi_regs.s_axi_rvalid*"]
+modes = ["func"]
+reason = "a slave drives BVALID and RVALID low during reset (AMBA AXI, Reset), so the pin clears the two valid registers as soon as it falls, through an AND with the synchronized reset that holds the clear until the synchronized reset rises; the bench checks both valids at every AXI edge that samples the pin low, a one-edge reset among them"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_aresetn"]

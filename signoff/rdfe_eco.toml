@@ -3,12 +3,13 @@ design = "design_eco.json"
 patience = 3
 related_clocks = [["core_clk", "axi_clk"]]
 
-# The layout judged: the last round's by default, the base with -D layout=build/pnr/6_final
+# The layout judged: the last round's with the response-valid clear by default, the base with
+# -D layout=build/valid/base/final
 [vars]
-layout = "build/eco/final"
+layout = "build/valid/eco/final"
 
 [files]
-synth = "build/synth/rdfe.v"
+synth = "build/valid/synth/rdfe.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
@@ -18,7 +19,7 @@ figure = "period_ns"
 max = 12.0193
 
 [frozen]
-start = "build/pnr/6_final.def"
+start = "build/valid/base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 layers = ["met5"]
 reason = "the second revision is a timing ECO on the routed first revision: macros, pins, outline, clock tree and power grid stay as they are"
@@ -46,6 +47,15 @@ stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
 
 # CROSSINGS
+# The pin's clear of the two response valids comes first, so that the
+# synchronizer entry takes the rest of each pin's fan-out.
+[[crossing]]
+scheme = "other"
+from = ["axi_aresetn"]
+to = ["u_axi_regs.s_axi_bvalid*", "u_axi_regs.s_axi_rvalid*"]
+modes = ["func"]
+reason = "a slave drives BVALID and RVALID low during reset (AMBA AXI, Reset), so the pin clears the two valid registers as soon as it falls, through an AND with the synchronized reset that holds the clear until the synchronized reset rises; the bench checks both valids at every AXI edge that samples the pin low, a one-edge reset among them"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_aresetn"]

@@ -3,12 +3,12 @@ design = "design_fast.json"
 patience = 3
 related_clocks = [["core_clk", "axi_clk"]]
 
-# The layout judged: the grade's final DEF and its GDS
+# The layout judged: the grade's final DEF and its GDS, with the response-valid clear
 [vars]
-layout = "build/fast/pnr/6_final"
+layout = "build/valid/fast/final"
 
 [files]
-synth = "build/fast/synth/rdfe.v"
+synth = "build/valid/fast_synth/rdfe.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
@@ -22,7 +22,7 @@ figure = "period_axi_aclk_ns"
 max = 20.0
 
 [frozen]
-start = "build/pnr/6_final.def"
+start = "build/valid/base/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["met5"]
 reason = "the grade is a new layout in the base's footprint: ports, pin shapes and order, die and core, and the met5 straps of the grid stay as in the base"
@@ -50,6 +50,15 @@ stage = "layout"
 reason = "the scan flops are swapped in after the floorplan, the inferred clock gates take scan_en as test enable, and the chains are stitched by location after global placement"
 
 # CROSSINGS
+# The pin's clear of the two response valids comes first, so that the
+# synchronizer entry takes the rest of each pin's fan-out.
+[[crossing]]
+scheme = "other"
+from = ["axi_aresetn"]
+to = ["u_axi_regs.s_axi_bvalid*", "u_axi_regs.s_axi_rvalid*"]
+modes = ["func"]
+reason = "a slave drives BVALID and RVALID low during reset (AMBA AXI, Reset), so the pin clears the two valid registers as soon as it falls, through an AND with the synchronized reset that holds the clear until the synchronized reset rises; the bench checks both valids at every AXI edge that samples the pin low, a one-edge reset among them"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_aresetn"]

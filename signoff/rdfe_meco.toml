@@ -3,9 +3,9 @@ design = "design_meco.json"
 patience = 3
 related_clocks = [["core_clk", "axi_clk"]]
 
-# The layout judged: the metal-only stage's patched DEF and its GDS
+# The layout judged: the metal-only stage's patched DEF and its GDS, with the response-valid clear
 [vars]
-layout = "build/meco/layout/final"
+layout = "build/valid/meco/final"
 
 [files]
 synth = "build/meco/synth/rdfe.v"
@@ -18,7 +18,7 @@ figure = "period_ns"
 max = 12.0193
 
 [frozen]
-start = "build/eco/final.def"
+start = "build/valid/eco/final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["met5"]
 reason = "the third revision changes the second revision's function in metal alone: every cell, the clock tree, pins, outline and the met5 grid stay as they are"
@@ -46,6 +46,15 @@ stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
 
 # CROSSINGS
+# The pin's clear of the two response valids comes first, so that the
+# synchronizer entry takes the rest of each pin's fan-out.
+[[crossing]]
+scheme = "other"
+from = ["axi_aresetn"]
+to = ["u_axi_regs.s_axi_bvalid*", "u_axi_regs.s_axi_rvalid*"]
+modes = ["func"]
+reason = "a slave drives BVALID and RVALID low during reset (AMBA AXI, Reset), so the pin clears the two valid registers as soon as it falls, through an AND with the synchronized reset that holds the clear until the synchronized reset rises; the bench checks both valids at every AXI edge that samples the pin low, a one-edge reset among them"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_aresetn"]
