@@ -33,10 +33,17 @@ $(SYNTH_DIR)/fingers: FORCE
 
 synth: $(SYNTH_DIR)/rdfe.v
 
-$(SYNTH_DIR)/rdfe.v: $(RTL) rtl/files.f tools/synth.tcl $(SDC_FILES) $(SRAM_LIB) $(SYNTH_DIR)/fingers
-	FINGERS=$(FINGERS) THREADS=$(THREADS) $(SYNTH_RUN) tools/synth.tcl rtl/files.f $(SRAM_LIB) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-040|FLOW-046' $(SYNTH_DIR)/synth.log
+# The file list $(1) synthesized into the folder $(2)
+define synth_run
+	mkdir -p $(2)
+	FINGERS=$(FINGERS) THREADS=$(THREADS) $(SYNTH_RUN) tools/synth.tcl $(1) $(SRAM_LIB) $(2) > $(2)/synth.log 2>&1 \
+	  || { tail -20 $(2)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-046' $(2)/synth.log
+endef
+
+# The layouts' netlist, from release 4.0's sources (eco/valid.mk)
+$(SYNTH_DIR)/rdfe.v: $(BEFORE_SRC)/patched tools/synth.tcl $(SDC_FILES) $(SRAM_LIB) $(SYNTH_DIR)/fingers
+	$(call synth_run,$(BEFORE_SRC)/files.f,$(SYNTH_DIR))
 
 # EQUIVALENCE
 # eqcheck refuses paths through the build link and inputs in its own folder,
@@ -61,15 +68,17 @@ eq: eq-synth eq-placed
 eq-synth: $(SYNTH_DIR)/rdfe.v
 	rm -rf $(EQ_DIR)/synth && mkdir -p $(EQ_DIR)/synth/in
 	$(SYNTH_RUN) ref --top rdfe -G FINGERS=$(FINGERS) --lib $(SC_LIB_SLOW) --lib $(SRAM_LIB) --threads $(THREADS) \
-	  -o $(EQ_DIR)/synth/in/ref.v --findings $(EQ_DIR)/synth/ref.found $(RTL)
+	  -o $(EQ_DIR)/synth/in/ref.v --findings $(EQ_DIR)/synth/ref.found $(EQ_RTL)
 	cp $(SYNTH_DIR)/rdfe.v $(EQ_DIR)/synth/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(EQ_DIR)/synth/in/
 	$(call eq_job,$(EQ_DIR)/synth,{})
 
 # The placed netlist carries the scan chains: shift is held off and the scan
 # outputs, which the RTL ties low, are left out of both designs. EQ_RTL
-# names the RTL of the revision that the netlist is to equal.
-EQ_RTL ?= $(RTL)
+# names the RTL of the revision that the netlist is to equal: by default
+# release 4.0's, from which the layouts are synthesized, and the mended RTL
+# for a layout that carries the response-valid clear (eco/valid.mk).
+EQ_RTL ?= $(BEFORE_RTL)
 
 eq-placed: $(SYNTH_DIR)/rdfe.v
 	test -f $(PNR_NETLIST) || { echo "no placed netlist at $(PNR_NETLIST)"; exit 1; }
