@@ -134,6 +134,10 @@ of a slave in reset. The ready outputs and ``irq`` are 0 from the second
 handshake after the release is at edge E3. That AND is the only path from a
 reset pin to a register that bypasses the synchronizer; its timing
 constraint is that of the pin (one ``axi_clk`` period, no hold check).
+Hold ``axi_aresetn`` low for at least one whole ``axi_aclk`` period. A
+shorter pulse that no edge samples still clears a waiting response, while
+the rest of the slave does not see the reset, so the master would wait for
+a response that never comes.
 The SDC bounds the path from a reset pin to one period of its clock and
 leaves out its hold check.
 
