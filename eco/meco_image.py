@@ -6,7 +6,9 @@ import pya
 # Passed by klayout -rd: lefs (space-separated), def, nets (the changed
 # nets, one a line), used (the used spares), edits (the spare map's edits,
 # whose other instances are the port buffers that move), window (x1 y1 x2
-# y2 in um) and out.
+# y2 in um) and out; optionally registers, the name prefixes (space-
+# separated) of the registers drawn in blue (the LLR registers by default),
+# which are drawn so even where the edits name them.
 CELL_COLOR = 0xc8c8c8
 REGISTER_COLOR = 0x4363d8
 USED_COLOR = 0xe6194b
@@ -24,6 +26,7 @@ for path in lefs.split():
             master = words[1]
         elif master and len(words) >= 4 and words[0] == "SIZE":
             sizes[master] = (float(words[1]), float(words[3]))
+register_prefix = tuple(globals().get("registers", "u_demapper.llr_").split())
 changed = {line.strip() for line in open(nets) if line.strip()}
 used_spares = {line.strip() for line in open(used) if line.strip()}
 port_buffers = {line.split()[1] for line in open(edits) if line.startswith("connect ")} - used_spares
@@ -77,12 +80,12 @@ for line in open(globals()["def"]):
             continue
         if name in used_spares:
             target = "used"
+        elif name.startswith(register_prefix):
+            target = "register"
         elif name in port_buffers:
             target = "port"
         elif name.startswith("spare_"):
             target = "spare"
-        elif name.startswith("u_demapper.llr_"):
-            target = "register"
         else:
             target = "cell"
         top.shapes(layers[target]).insert(box)
