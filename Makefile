@@ -109,7 +109,7 @@ signoff-runs:
 
 signoff-figures:
 	$(MAKE) lp-figures
-	$(MAKE) lp-power-by-unit LP_PBU_NETLIST=$(MECO_LAYOUT)/final.v \
+	$(MAKE) lp-power-by-unit LP_PBU_NETLIST=$(VALID_DIR)/meco/final.v \
 	  LP_PBU_TABLE=$(BUILD)/signoff/rdfe_meco/power/instances.tsv LP_PBU_OUT=$(BUILD)/lp/power_by_unit/meco.txt
 	$(MAKE) lp-power-by-unit lp-power-by-unit-test
 	$(MAKE) fast-figures

@@ -197,11 +197,9 @@ compact-congestion-picture: compact-trial-62 compact-trial-65 $(COMPACT_PNR)/gro
 COMPACT_SIGNOFF := $(BUILD)/signoff/rdfe_compact
 
 compact-figures:
-	$(MAKE) lp-clock-figures LP_FIG_DEF=$(COMPACT_PNR)/6_final.def LP_FIG_SDC=$(ECO_SDC) \
+	$(MAKE) lp-clock-figures LP_FIG_DEF=$(VALID_DIR)/compact/final.def LP_FIG_SDC=$(ECO_SDC) \
 	  LP_FIG_SPEF=$(COMPACT_SIGNOFF)/parasitics/ss_100C_1v60.spef LP_FIG_OUT=$(COMPACT_DIR)/clocks
-	mkdir -p $(COMPACT_DIR)/classes
-	$(call cp_stage,fast/classes.tcl,CLASS_STAGE=6_final CLASS_OUT=$(COMPACT_DIR)/classes \
-	  CLASS_SPEF=$(COMPACT_SIGNOFF)/parasitics/ss_100C_1v60.spef,../classes/classes_6_final)
-	$(MAKE) lp-power-by-unit LP_PBU_NETLIST=$(COMPACT_PNR)/6_final.v \
+	$(call valid_classes,compact,$(ECO_SDC),$(COMPACT_SIGNOFF)/parasitics/ss_100C_1v60.spef,$(COMPACT_DIR)/classes)
+	$(MAKE) lp-power-by-unit LP_PBU_NETLIST=$(VALID_DIR)/compact/final.v \
 	  LP_PBU_TABLE=$(COMPACT_SIGNOFF)/power/instances.tsv LP_PBU_OUT=$(COMPACT_DIR)/power_by_unit.txt
 include compact/proof.mk

@@ -254,13 +254,11 @@ fast-gating-report:
 	  LP_GATING_OUT=$(FAST_DIR)/gating
 
 fast-figures: fast-gating-report
-	$(MAKE) lp-clock-figures LP_FIG_DEF=$(FAST_PNR)/6_final.def LP_FIG_SDC=$(FAST_SDC) \
+	$(MAKE) lp-clock-figures LP_FIG_DEF=$(VALID_DIR)/fast/final.def LP_FIG_SDC=$(FAST_SDC) \
 	  LP_FIG_SPEF=$(BUILD)/signoff/rdfe_fast/parasitics/ss_100C_1v60.spef LP_FIG_OUT=$(FAST_DIR)/clocks
-	mkdir -p $(FAST_DIR)/classes
-	$(call fl_stage,fast/classes.tcl,CLASS_STAGE=6_final CLASS_OUT=$(FAST_DIR)/classes \
-	  CLASS_SPEF=$(BUILD)/signoff/rdfe_fast/parasitics/ss_100C_1v60.spef,../classes/classes_6_final)
+	$(call valid_classes,fast,$(FAST_SDC),$(BUILD)/signoff/rdfe_fast/parasitics/ss_100C_1v60.spef,$(FAST_DIR)/classes)
 	$(MAKE) fast-classes-lp
-	$(MAKE) lp-power-by-unit LP_PBU_NETLIST=$(FAST_PNR)/6_final.v \
+	$(MAKE) lp-power-by-unit LP_PBU_NETLIST=$(VALID_DIR)/fast/final.v \
 	  LP_PBU_TABLE=$(BUILD)/signoff/rdfe_fast/power/instances.tsv LP_PBU_OUT=$(FAST_DIR)/power_by_unit.txt
 
 # The low-power revision's slack by the same classes, from its routed layout
@@ -268,11 +266,7 @@ fast-figures: fast-gating-report
 LP_CLASS_SPEF ?= $(BUILD)/signoff/rdfe_lp/parasitics/ss_100C_1v60.spef
 
 fast-classes-lp:
-	mkdir -p $(FAST_DIR)/classes_lp
-	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(LP_PNR) FLOW_SDC=$(ECO_SDC) SRAM_LEF=$(FLOW_DIR)/sram.lef SRAM_LIB=$(SRAM_LIB) \
-	  CLASS_STAGE=6_final CLASS_OUT=$(FAST_DIR)/classes_lp CLASS_SPEF=$(LP_CLASS_SPEF) \
-	  $(PNR_RUN) fast/classes.tcl > $(FAST_DIR)/classes_lp/classes.log 2>&1 \
-	  || { grep -E 'ERROR|Error' $(FAST_DIR)/classes_lp/classes.log | tail -5; exit 1; }
+	$(call valid_classes,lp,$(ECO_SDC),$(LP_CLASS_SPEF),$(FAST_DIR)/classes_lp)
 
 # PICTURE
 # The grade's layout without wires, coloured as the README's other pictures

@@ -257,9 +257,9 @@ lp-bench: lp-src meco-cases
 # sign-off run, as make signoff leaves them, and the gated shares of the
 # final netlists.
 lp-figures:
-	$(MAKE) lp-clock-figures LP_FIG_DEF=$(MECO_LAYOUT)/final.def \
+	$(MAKE) lp-clock-figures LP_FIG_DEF=$(VALID_DIR)/meco/final.def \
 	  LP_FIG_SPEF=$(BUILD)/signoff/rdfe_meco/parasitics/ss_100C_1v60.spef LP_FIG_OUT=$(LP_DIR)/clocks/meco
-	$(MAKE) lp-clock-figures LP_FIG_DEF=$(LP_PNR)/6_final.def \
+	$(MAKE) lp-clock-figures LP_FIG_DEF=$(VALID_DIR)/lp/final.def \
 	  LP_FIG_SPEF=$(BUILD)/signoff/rdfe_lp/parasitics/ss_100C_1v60.spef LP_FIG_OUT=$(LP_DIR)/clocks/lp
 	$(MAKE) lp-gating-report LP_GATING_NETLIST=$(LP_PNR)/6_final.v LP_GATING_REASONS=lp/ungated_lp.csv \
 	  LP_GATING_OUT=$(LP_DIR)/gating/lp

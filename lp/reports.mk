@@ -1,7 +1,7 @@
 # CLOCK FIGURES
 # Arrivals on a routed layout with sign-off's slow parasitics, as sign-off
 # times it. The defaults are the third revision, the baseline of rdfe_lp.
-LP_FIG_DEF ?= $(BUILD)/meco/layout/final.def
+LP_FIG_DEF ?= $(VALID_DIR)/meco/final.def
 LP_FIG_SPEF ?= $(BUILD)/signoff/rdfe_meco/parasitics/ss_100C_1v60.spef
 LP_FIG_SDC ?= constraints/eco/rdfe_func_eco.sdc
 LP_FIG_OUT ?= $(BUILD)/lp/clocks/meco

@@ -38,7 +38,7 @@ $(LP_VCD): lp-src meco-cases lp/power_test/rdfe_vcd.sv
 # From a whole sign-off run's power table and the netlist of the same
 # layout: by default the low-power revision's; make signoff also runs it on
 # the third revision's. A table cut short must stop the script.
-LP_PBU_NETLIST ?= $(LP_PNR)/6_final.v
+LP_PBU_NETLIST ?= $(VALID_DIR)/lp/final.v
 LP_PBU_TABLE ?= $(BUILD)/signoff/rdfe_lp/power/instances.tsv
 LP_PBU_OUT ?= $(LP_DIR)/power_by_unit/lp.txt
 
