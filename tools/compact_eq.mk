@@ -15,13 +15,13 @@ define compact_reference
 endef
 
 # INPUTS
-# The layout netlist $(2) without scan_out, with the hints of the low-power
-# synthesis (or of the synthesis that COMPACT_HINTS names), in $(1)/in
+# The layout netlist $(2) without scan_out, with the hints folder $(3) (by
+# default COMPACT_HINTS, those of the low-power synthesis), in $(1)/in
 COMPACT_HINTS ?= $(LP_SYNTH)/hints
 define compact_inputs
 	mkdir -p $(1)/in
 	python3 tools/drop_output.py scan_out $(2) $(1)/in/net.v
-	cp -r $(COMPACT_HINTS) $(1)/in/
+	cp -r $(or $(3),$(COMPACT_HINTS)) $(1)/in/
 	cp $(SRAM_LIB) $(1)/in/sram.lib
 endef
 
