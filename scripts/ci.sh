@@ -70,7 +70,8 @@ step fast_proof_test make fast-proof-test THREADS=4
 step compact_trial make compact-trial-62c THREADS=4
 step compact_floorplan make compact-check-floorplan compact-check-floorplan-test COMPACT_PNR="$BUILD/compact/trial_62c/pnr"
 step compact_proof_test make compact-proof-test THREADS=4 COMPACT_PROOF_NETLIST="$BUILD/compact/trial_62c/pnr/3_place.v" \
-  COMPACT_REFERENCE_SRC="$BUILD/lp/before_src" COMPACT_PROOF_DIR="$BUILD/compact/trial_62c/proof"
+  COMPACT_REFERENCE_SRC="$BUILD/lp/before_src" COMPACT_RESET_HINTS="$BUILD/lp/synth/hints" \
+  COMPACT_PROOF_DIR="$BUILD/compact/trial_62c/proof"
 step hold_cases make lp-hold-cases THREADS=4
 
 echo
