@@ -317,5 +317,18 @@ Checking
   wiring comparison. ``make valid-proofs`` proves the first two
   revisions' final netlists equal to the mended RTL and the low-power
   revision's, the grade's and the compact's to the mended low-power
-  sources, with the hints of the synthesis that each layout comes from;
-  ``make meco-eq`` proves the third revision's against its patched RTL.
+  sources: the paired jobs with the hints of the synthesis that each
+  layout comes from, the jobs from both resets with those of the mended
+  synthesis (``tools/README.rst``); ``make meco-eq`` proves the third
+  revision's against its patched RTL. ``make valid-timing`` gives the
+  worst recovery and removal path through each used spare with the own
+  extraction.
+
+Sign-off of the clear
+  Each configuration judges ``build/valid/REV`` and compares it with the
+  synthesis of its mended sources. The second revision's frozen check
+  starts from the first revision with the clear, the third's from the
+  second with the clear, so both keep what they kept before. A crossing
+  entry of scheme ``other`` lists the pin's path to the two clears ahead
+  of the synchronizer entry, since that path is no synchronizer; sign-off
+  takes it on its reason. Run record 089 has the figures.
