@@ -6,7 +6,9 @@ the synchronized AXI reset (interface, Reset timing): their clear is the AND
 of the two. On a layout of the earlier sources this is a metal-only change
 through one spare AND gate:
 
-  A  the pin's net, as it reaches the first stage of the AXI synchronizer
+  A  the pin's net, as it reaches the first stage of the AXI synchronizer,
+     or with --pin-tap nearest the buffered copy of the pin on its way
+     there that lies nearest to the spare
   B  the synchronized reset, as it reaches the clear of the BVALID register
   X  a new net to the clear pins of the BVALID and RVALID registers
 
@@ -80,6 +82,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--spare", help="use this spare AND gate, which must be free (a revision that keeps "
                         "another revision's logic takes that revision's spare)")
+    parser.add_argument("--pin-tap", choices=("synchronizer", "nearest"), default="synchronizer",
+                        help="the copy of the pin that A reads: the net at the synchronizer's first stage, or the "
+                        "buffered copy on the pin's way there that is nearest to the spare")
     args = parser.parse_args()
 
     components, nets = read_def(args.def_path)
@@ -137,6 +142,7 @@ def main():
     pin_seen = [pin_net]
     net = pin_net
     inverted = False
+    inversions = {pin_net: False}
     while ("PIN", "axi_aresetn") not in nets[net]:
         inst, _ = driver(net)
         master = components[inst][0]
@@ -146,8 +152,13 @@ def main():
             fail(f"{pin_net} does not come from the pin axi_aresetn through buffers ({inst})")
         net = net_of[(inst, "A")]
         pin_seen.append(net)
+        inversions[net] = inverted
     if inverted:
         fail(f"{pin_net} is the complement of the pin axi_aresetn")
+    # The buffered copies of the pin, the port's own net left out: each net
+    # of the chain whose value is the pin's (an even number of inversions
+    # from the pin, which is the net at the synchronizer's parity flipped).
+    copies = [n for n in pin_seen if ("PIN", "axi_aresetn") not in nets[n] and inversions[n] == inversions[pin_seen[-1]]]
     sync_net = net_of[(flops["bvalid"], "RESET_B")]
 
     # The free spare AND gate nearest to the two registers and both nets'
@@ -170,17 +181,23 @@ def main():
         if net_of.get((name, "A")) != tie or net_of.get((name, "B")) != tie or (name, "X") in net_of:
             continue
         at = (x, y)
-        cost = (sum(distance(at, place(f)) for f in flops.values()) + nearest_pin(pin_net, at)
+        if args.pin_tap == "nearest":
+            tap = min(copies, key=lambda n: (nearest_pin(n, at), n))
+        else:
+            tap = pin_net
+        cost = (sum(distance(at, place(f)) for f in flops.values()) + nearest_pin(tap, at)
                 + nearest_pin(sync_net, at))
-        candidates.append((cost, name))
+        candidates.append((cost, name, tap))
     if not candidates:
         fail("no free spare AND gate")
-    cost, spare = min(candidates)
+    cost, spare, tap = min(candidates)
     if args.spare:
         chosen = [c for c in candidates if c[1] == args.spare]
         if not chosen:
             fail(f"{args.spare} is not a free spare AND gate of this layout")
-        cost, spare = chosen[0]
+        cost, spare, tap = chosen[0]
+    synchronizer_net = pin_net
+    pin_net = tap
 
     edits = [
         f"connect {spare} A {pin_net}",
@@ -202,7 +219,8 @@ def main():
             handle.write(f"{port} register {flop} at {place(flop)[0] / dbu:.2f} {place(flop)[1] / dbu:.2f} um, "
                          f"{distance(place(spare), place(flop)) / dbu:.1f} um away, clear on "
                          f"{net_of[(flop, 'RESET_B')]} from {' <- '.join(roots[port][2])}\n")
-        handle.write(f"pin net {pin_net} from axi_aresetn through {' <- '.join(pin_seen)}\n")
+        handle.write(f"pin net {pin_net} ({args.pin_tap}), of the chain {' <- '.join(pin_seen)} "
+                     f"from the synchronizer's {synchronizer_net} back to axi_aresetn\n")
         handle.write(f"synchronized reset {sync_net}, buffered from {source_net} ({source_inst})\n")
     print(open(args.report).read(), end="")
 
