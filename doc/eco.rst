@@ -298,7 +298,11 @@ Edits
   pin's net, B to the synchronized reset, X to a new net
   ``u_axi_regs.valid_rst_n``, and both clears onto that net. The second
   and third revisions keep the first revision's logic and cells, so they
-  take its spare (module 78), and the other three choose their own.
+  take its spare (module 78), and the other three choose their own. The
+  compact's AXI synchronizer lies some 700 um below the slave, and its
+  first stage's net reached the spare at 1.315 ns of slew against 0.5 ns,
+  so the compact taps the buffered copy of the pin nearest to the spare
+  (``--pin-tap nearest``), a ``buf_12`` output 150 um away.
 
 Routing
   The edits go through the metal-only stage of the third revision
