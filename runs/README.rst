@@ -5,7 +5,9 @@ Runs
 a number of its own, and each such run has a short record beside it. A run
 folded into another run's record says so in its note. ``signoff.csv`` holds
 the figures of the last whole sign-off run of each revision (``rdfe``,
-``rdfe_eco``, ``rdfe_meco``, ``rdfe_lp`` and ``rdfe_fast``), which the sign-off command
+``rdfe_eco``, ``rdfe_meco``, ``rdfe_lp``, ``rdfe_fast`` and ``rdfe_compact``;
+release 5.0 renewed its cell counts and excepted endpoints by partial
+runs with ``--record``), which the sign-off command
 compares later runs against.
 
 Columns of ``runs.csv``:

@@ -87,3 +87,8 @@ run,commit,stage,fingers,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utili
 086,86c9454,signoff,6,43944,0.417,0.000,0.086,7,0,3213239,68.4,compact whole sign-off with --record: SIGNOFF PASS with 32 checks; figures as run 085; run record 085
 087,d34c063,signoff,6,43944,0.417,0.000,0.086,7,0,3213239,68.4,release 4.0: clean checkout make signoff stopped with status 2 after 166 min at the compact's rebuilt check (no rule wrote its feed points); rdfe 31 rdfe_eco 32 rdfe_meco 33 rdfe_lp 33 rdfe_fast 33 passed; six layouts byte for byte as runs 062 081 086 (GDS but for dates); run record 087
 088,691478f,signoff,6,43944,0.417,0.000,0.086,7,0,3213239,68.4,rdfe_compact --release on the clean build of run 087 after the feed-point rule: SIGNOFF PASS with 33 checks; folded into record 087
+089,432638e,signoff,6,44100,0.242,0.000,0.086,0,0,4314688,50.9,release 5.0 working build: six release 4.0 layouts byte for byte from the reverse patch; response-valid clear in metal on all six (5 nets each; own checks and proofs pass); rdfe whole sign-off failed record alone (excepted_endpoints 5262 against 5258); partial --record runs of the six configurations (d5d6b3d); run record 089
+090,e532b6a,signoff,6,44100,0.242,0.000,0.086,0,0,4314688,50.9,release 5.0 clean checkout make signoff status 2 after 137 min: rdfe 31 rdfe_eco 32 rdfe_meco 33 rdfe_lp 33 rdfe_fast 33 passed; rdfe_compact failed electrical (1.315 ns on the spare's pin tap); own checks stopped at valid-proof-lp (reset job exit 2 after 1792 s); folded into record 089
+091,6cda74b,signoff,6,43878,0.417,0.000,0.086,7,0,3213239,68.4,release 5.0 clean checkout after the compact's pin tap and the proofs' hints: rdfe_compact whole sign-off SIGNOFF PASS (33 passed); layouts with the clear equal the working build's; own checks from valid-proofs on; folded into record 089
+092,6cda74b,signoff,6,44100,0.034,0.000,0.086,0,0,4314688,50.9,rdfe_eco --release on the clean checkout: SIGNOFF PASS (32 passed); folded into record 089
+093,6cda74b,signoff,6,44100,0.242,0.000,0.086,0,0,4314688,50.9,rdfe --release on the clean checkout: SIGNOFF PASS (31 passed); folded into record 089

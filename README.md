@@ -17,6 +17,8 @@ revision synthesized and laid out again for a 10.000 ns core clock, a
 drop-in part with the same function, ports, footprint and test interface.
 The compact derivative is the low-power revision's netlist laid out in a
 2:1 die a quarter smaller, for chips that give the modem a smaller slot.
+In every revision the AXI slave clears its response valids as soon as
+`axi_aresetn` is low, a change made in metal on each layout (release 5.0).
 
 ![Layout of the second revision without wires](doc/img/rdfe_overview.png)
 
@@ -27,6 +29,97 @@ sample writer (purple) along the south edge and beside the SRAMs. Pins are
 yellow. Cells between registers are coloured by the unit of most of their
 neighbours. Each black square is one of the 84 modules of tied-off spare
 cells, drawn larger than it is (a module is 28.5 x 5.4 um).
+
+## Release 5.0
+
+Release 5.0 mends the AXI slave's reset in every revision. The AXI
+protocol has a slave drive BVALID and RVALID low during reset, and up to
+release 4.0 both fell only with the synchronized reset, after the second
+`axi_aclk` edge that samples `axi_aresetn` low. Now the pin clears the two
+registers itself, through an AND with the synchronized reset, so both are
+0 at the first edge that samples the pin low and stay 0 until the AXI
+reset ends (*Coimbra-RDFE interface*, Reset timing). The ready outputs,
+`irq`, the register file and the requests to the core keep their edges.
+The locked bench checks the rule in every run, and its `reset_edges` run
+adds a one-edge AXI reset with a write and a read response waiting: it
+fails on release 4.0's RTL (`axi_aresetn sampled low but bvalid 1 rvalid
+1`) and passes on the mended RTL.
+
+No layout is made anew. The build makes the six layouts of release 4.0
+from release 4.0's sources, which it gets by taking `eco/valid/rtl.patch`
+back on copies of the RTL, and they come out byte for byte as release
+4.0's. Each final layout then takes the mend in metal alone, through one
+spare AND gate: five nets change, no cell is added, moved or resized, no
+clock net is rewired, and the masks differ on mcon, met1 to met4 and their
+vias only (`doc/eco.rst`, section Response-valid clear). Every ECO and
+metal-only stage of the earlier releases therefore still runs in the
+build, and none of their scripts left it.
+
+Sign-off of the six layouts with the clear, one whole run each in the
+clean build of run 090 (run record 089, commit `e532b6a`), the compact's
+in run 091 on the same checkout at commit `6cda74b`, after its tap moved
+(below), against the last whole runs of release 4.0's layouts. Power and IR drop rest on the
+SRAMs' typical-only view and are estimates.
+
+| Revision | Spare | Setup at ss | Hold at ff | Power | Sign-off |
+|---|---|---|---|---|---|
+| First, 80 MHz (`rdfe`) | module 78 | +0.242 ns (+0.240) | +0.086 ns | 122.42 mW | `SIGNOFF PASS`, 31 checks |
+| Second, 83.2 MHz (`rdfe_eco`) | module 78 | +0.034 ns (+0.038) | +0.086 ns | 125.40 mW | `SIGNOFF PASS`, 32 checks |
+| Third (`rdfe_meco`) | module 78 | +0.031 ns (+0.034) | +0.086 ns | 125.41 mW | `SIGNOFF PASS`, 33 checks |
+| Low-power (`rdfe_lp`) | module 77 | +0.461 ns (+0.461) | +0.074 ns | 122.24 mW | `SIGNOFF PASS`, 33 checks |
+| 100 MHz grade (`rdfe_fast`) | module 78 | +0.195 ns (+0.196) | +0.059 ns | 143.33 mW | `SIGNOFF PASS`, 33 checks |
+| Compact (`rdfe_compact`) | module 77 | +0.417 ns (+0.417) | +0.086 ns | 122.38 mW | `SIGNOFF PASS`, 33 checks (run 091) |
+
+In brackets, release 4.0's setup slack. The compact's first run failed
+electrical alone: its AXI synchronizer lies some 700 um below the slave,
+and the net at the synchronizer's first stage, driven by a `clkbuf_2`,
+reached the spare at 1.315 ns of slew against 0.5 ns. The compact now taps
+the buffered copy of the pin nearest to the spare, a `buf_12` output 150
+um away, and passes. The five rerouted nets move setup by at most 4 ps and leave hold, power, wire length (within 0.02%) and IR
+drop as they were. The second revision's frozen check starts from the
+first revision with the clear and the third's from the second with the
+clear; both pass, the third with its base layers, clock tree and met5
+unchanged. The clear's own worst paths keep +5.830 ns or more of recovery
+at ss and +0.753 ns or more of removal at ff (`make valid-timing`).
+
+![The response-valid clear in the first revision](doc/img/rdfe_valid_patch.png)
+
+The first revision's change (`make picture-valid`, run 089's layout): the
+wires of the five changed nets by layer, the used spare AND gate (red) in
+module 78, and the BVALID and RVALID registers (blue) at the top edge. The
+pin's net comes up from its buffer at the bottom of the window, and the
+synchronized reset from its tree on the right.
+
+Checks of the change, on each layout: only the five nets differ from the
+base and no clock net, the grid below met5 is equal, every spare stays
+where the base has it, the masks differ on routing layers alone, and the
+scan chains trace flop for flop as before (`make valid-checks`). Each
+final netlist is proved equal to the mended sources of its revision
+(`make valid-proofs`, `make meco-eq`), each job with exit 0.
+
+The record of sign-off (`runs/signoff.csv`) was renewed by partial runs
+with `--record` for the cell counts of the mended syntheses and for four
+more excepted endpoints, the two clears' paths under the pin's bound
+(run record 089). Every other figure there is still that of release 4.0's
+last whole run of each revision, and the release 5.0 runs lie within 2%
+of it.
+
+The own checks and proofs of `make signoff` passed on the working build
+of `6cda74b` (from the response-valid checks to the compact's views), and
+on the clean checkout up to the low-power revision's proof when this was
+written; the rest of them there, and the clock, path-class and power
+figures (`make signoff-figures`) of release 5.0, had not finished (run
+record 089).
+
+CI on a clean clone of `6cda74b`: 28 passed, 0 failed, in 14 minutes,
+with the clear on the routed base, its checks and its proof among the
+steps (`valid_base` 129 s, `valid_proof_base` 59 s).
+
+`--release` on the two revisions that the requirements deliver, each with
+an output folder of its own on the clean checkout at `6cda74b`: `SIGNOFF
+PASS` with 32 checks on `rdfe_eco` (83.2 MHz) and with 31 on `rdfe` (80
+MHz), runs 092 and 093 of run record 089. It was not run on the other
+four.
 
 ## Release 4.0
 
@@ -456,6 +549,10 @@ slack at 80 MHz (run record 033), and left the base 0.07 ns further from
 
 ## Targets and results
 
+Release 5.0 changes these layouts by the response-valid clear alone, in
+metal; its whole sign-off runs give the figures of section Release 5.0,
+which differ from those below by at most 4 ps of setup slack.
+
 Release 1.3. The second revision is the routed first revision after two
 timing ECO rounds that resize 121 cells. Figures for the first two
 revisions come from the release runs 044 and 045 of release 1.2 (commit
@@ -505,7 +602,7 @@ The clean build of record 050 gave the same layout and figures, and
 
 Release 1.0's figures (runs 025 to 029, commit `cdd2e3a`) are in the cost
 table above and in run record 025. Run commits: 041 `2b8c61b`, 042
-`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 053 `bf9a327`, 054 `a9f6db6`, 055 `6e51220`, 056 to 060 `ee2fd67`, 061 `53f39c5`, 062 `b3ec776`, 063 and 064 `8994098`, 065 to 073 `fdba65b`, 074 and 075 `ab6a185`, 076 and 077 `f71aeb8`, 078 `dfa48ed`, 079 to 081 `0fe912f`, 082 and 083 `29fffd6`, 084 to 086 `86c9454`, 087 `d34c063`, 088 `691478f`, 030 and 031 `ae221ca`, 032
+`d6378a9`, 043 to 046 `8fd04f5`, 047 `89a6297`, 048 `ee99d62`, 049 to 052 `859592c`, 053 `bf9a327`, 054 `a9f6db6`, 055 `6e51220`, 056 to 060 `ee2fd67`, 061 `53f39c5`, 062 `b3ec776`, 063 and 064 `8994098`, 065 to 073 `fdba65b`, 074 and 075 `ab6a185`, 076 and 077 `f71aeb8`, 078 `dfa48ed`, 079 to 081 `0fe912f`, 082 and 083 `29fffd6`, 084 to 086 `86c9454`, 087 `d34c063`, 088 `691478f`, 089 `432638e`, 090 `e532b6a`, 091 to 093 `6cda74b`, 030 and 031 `ae221ca`, 032
 and 033 `af31702`, 034 to 036 `81fc86e`, 037 to 040 `591b06c`
 (`runs/runs.csv`).
 
@@ -591,9 +688,15 @@ Closed:
 - Operand-hold cases: `hold_lane_points` and `hold_lock_metrics`, generated
   by `model/gen_hold_cases.py`, pass on the low-power sources and fail on
   copies whose held registers load one stage late (`make lp-hold-cases`).
+- Release 5.0: the AXI slave's BVALID and RVALID are 0 from the first
+  edge that samples `axi_aresetn` low in all six revisions, each layout
+  changed in metal alone with its own checks and proof, and `SIGNOFF PASS`
+  on each (section Release 5.0).
 
-RTL freeze: the RTL is frozen at commit `0ade19c`. The block is flat, so
-flat timing across levels does not arise.
+RTL freeze: the RTL was frozen at commit `0ade19c` and is changed since
+only by the mend of release 5.0 (`eco/valid/rtl.patch`, the AXI slave's
+response valids). The block is flat, so flat timing across levels does not
+arise.
 
 Open:
 
@@ -676,6 +779,25 @@ Open:
   deeper than the low-power revision's, not shorter as planned, with a
   spread of 0.430 ns against 0.423 ns. The largest spare distance is
   299.4 um against the 300 um bound.
+- Response-valid clear (release 5.0): after a reset that the pin holds
+  for one edge only (A0), a write or read taken at A0 can raise its valid
+  just after A1, and the synchronized reset clears it again within that
+  cycle. No edge samples it at 1, but the pin shows a pulse between edges,
+  which the bench, checking at edges, does not see. The valids fall
+  asynchronously and reach the re-arm of the ready registers, so a pin
+  fall inside a setup window can leave a ready register metastable for
+  that edge while the reset is in force; the master holds its valids low
+  then. A pulse that no `axi_aclk` edge samples clears a waiting response
+  while the rest of the slave runs on, so the integration notes ask for a
+  low of one whole period. Sign-off takes the pin's path to the two clears
+  on its reason alone (scheme other, not verified), and the mended
+  syntheses that sign-off compares the layouts with hold 1.1% fewer to
+  1.2% more cells than the layouts' own netlists, since synthesis of the
+  changed RTL maps the rest differently; the proofs hold them equal.
+- Proof times vary on the same inputs: the low-power layout's paired job
+  with the clear took 355.8, 1270.5 and 2368.9 s (budget 3600 s), and the
+  grade's synthesis proof 1250.0 s against its budget of 1800 s (run
+  record 089), so a loaded machine can end that one undecided.
 - Spare cells: the distance bound is measured between cell centres, not
   along a routed wire. The spare flops are on no scan chain, so a change
   that uses one adds an untested flop unless it also stitches it in.
@@ -696,9 +818,11 @@ targets, runs the scan shift and reset simulations, proves the placed netlist
 equal to the RTL and runs the sign-off command's early checks on the placed
 DEF. It also plays the directed feedback-width case, proves the two
 surviving mutants unseen with the formal tool `sby`, routes the base to
-run the spare-cell check and its test, runs the third revision's patched
-bench through the sign-off command, and runs the mask check's own test. It
-prints `N passed, N failed`.
+run the spare-cell check and its test, takes the response-valid clear
+into the routed base with its own checks and proves the result equal to
+the mended RTL, runs the third revision's patched bench through the
+sign-off command, and runs the mask check's own test. It prints `N
+passed, N failed`.
 
 `make place` builds the layout through detailed placement in `build/`, the
 spare cells included, and `make final` to GDS. `make check-spares` holds
@@ -734,8 +858,13 @@ the layout in `build/compact/pnr`, `make compact-checks` its own checks,
 swapped read address, `make views REV=compact` its views, `make
 compact-figures` its clock, path-class and power figures, and `make
 compact-picture` and `compact-congestion-picture` its pictures. `make
-lp-hold-cases` runs the operand-hold cases. `make signoff` rebuilds all
-six layouts from a clean checkout, runs the project's own checks and the
+lp-hold-cases` runs the operand-hold cases. For the response-valid clear,
+`make valid` takes it into all six final layouts in metal
+(`build/valid/REV`), `make valid-synth` synthesizes the mended sources,
+`make valid-checks` runs the own checks of each changed layout, `make
+valid-proofs` proves them, and `make valid-patch` writes the patch from
+the repository. `make signoff` rebuilds all six layouts from a clean
+checkout, takes the clear into each, runs the project's own checks and the
 views of each beside one whole sign-off run for each, the runs one after
 the other. CI runs the low-power
 revision's synthesis with the budget check and its test, its gated-share
@@ -766,7 +895,7 @@ as signed off.
 | `model/` | bit-exact reference model and the case generators |
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC for the `func` and `shift` modes; `eco/` holds the 83.2 MHz `func`, `lp/` the low-power synthesis constraints, `fast/` the 100 MHz `func` and synthesis constraints |
-| `eco/` | timing ECO rounds of the second revision; the third revision's patch set, gate list, metal-only stage and proof |
+| `eco/` | timing ECO rounds of the second revision; the third revision's patch set, gate list, metal-only stage and proof; the response-valid clear of every revision (`valid.mk`, `valid/`) |
 | `lp/` | the low-power revision's RTL patch, gating budget, layout stages, clock tree, checks, proof and trials |
 | `fast/` | the 100 MHz grade's make include, path-class report, trunk trial and proof |
 | `compact/` | the compact derivative's floorplan, placement and global-route scripts, pins, trials, checks, proof and pictures |
