@@ -165,9 +165,13 @@ It took 17 minutes. The own checks:
   checks with ``meco-eq`` on its layout with the clear, the views of the
   first three revisions read back, and the low-power revision's own
   checks and gated share, all passed.
-- At landing the checkout was at ``fast-proof``; the rest (the grade's
-  proof test, views of the grade and the compact, the compact's own
-  checks and proofs) and ``make signoff-figures`` had not finished on it.
+- The grade's proof and its rejected late read address, the views of
+  the low-power revision, the grade and the compact read back, and the
+  grade's and the compact's own checks, proof and rejected swapped
+  address (exit 1 after 22.3 s) then passed as well: the own checks from
+  ``valid-proofs`` to the end of ``signoff-checks`` ended with status 0
+  after 116 minutes. ``make signoff-figures`` had not finished on the
+  checkout when this was written.
 
 The working build of ``6cda74b`` ran the same part of ``signoff-checks``
 from ``meco-proof`` to its end in 55 minutes, status 0: the meco and

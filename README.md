@@ -104,12 +104,11 @@ more excepted endpoints, the two clears' paths under the pin's bound
 last whole run of each revision, and the release 5.0 runs lie within 2%
 of it.
 
-The own checks and proofs of `make signoff` passed on the working build
-of `6cda74b` (from the response-valid checks to the compact's views), and
-on the clean checkout up to the low-power revision's proof when this was
-written; the rest of them there, and the clock, path-class and power
-figures (`make signoff-figures`) of release 5.0, had not finished (run
-record 089).
+The own checks and proofs of `make signoff` passed on the clean checkout
+at `6cda74b` (status 0) and on the working build of the same commit. The
+clock, path-class and power figures of release 5.0 (`make
+signoff-figures`) had not finished when this was written (run record
+089).
 
 CI on a clean clone of `6cda74b`: 28 passed, 0 failed, in 14 minutes,
 with the clear on the routed base, its checks and its proof among the
